@@ -1,0 +1,494 @@
+Siljan-TXS interface
+====================
+
+Siljan-TXS picks, once per ``clk`` cycle, one remote port that may send its
+next frame burst, and hands that burst to the transmit engine of the port's
+link. This document specifies what is seen at the ports and registers. A
+testbench that drives the ports and reads the registers can check every rule
+below without looking inside the block.
+
+Cycles are ``clk`` cycles unless stated. A transfer on a valid/ready
+interface happens in cycle T when valid and ready are both high at the rising
+edge that ends cycle T.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 
+     - core clock, 820 MHz (850 MHz for the faster revision)
+   * - ``pclk``
+     - in
+     - 
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low
+   * - ``enq_valid``, ``enq_ready``, ``enq_data[95:0]``
+     - in, out, in
+     - clk
+     - enqueue of one exchange
+   * - ``evt_valid``, ``evt_ready``, ``evt_data[31:0]``
+     - in, out, in
+     - clk
+     - congestion event
+   * - ``crd_return[3:0]``
+     - in
+     - clk
+     - bit k high for one cycle returns one buffer-to-buffer credit to link k
+   * - ``gnt_valid[3:0]``, ``gnt_ready[3:0]``, ``gnt_data[255:0]``
+     - out, in, out
+     - clk
+     - grant of one burst to link k, data in bits 64k+63 to 64k
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``
+     - in
+     - pclk
+     - APB request
+   * - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - pclk
+     - APB response
+   * - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``
+     - in
+     - tester
+     - scan shift enable, test mode, chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - tester
+     - chain outputs
+
+``scan_mode`` and ``scan_en`` are held low in functional operation. Every
+input is registered next to its pin except ``gnt_ready``, which drives the
+output buffers directly.
+
+Port numbering
+--------------
+
+A remote port index p has 10 bits. Ports at or above ``NUM_PORTS`` do not
+exist. The index fixes where the port's state lives and which link serves it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - lane
+     - p[1:0]
+     - token and list memory bank
+   * - context
+     - p[9:2]
+     - word in the lane's token and list memories
+   * - group
+     - p[9:6]
+     - scheduler group of 64 ports, and the link through ``GROUP_LINK``
+
+Enqueue
+-------
+
+One transfer carries one exchange. The command engine owns the 1,024
+exchange handles and names one in each enqueue.
+
+.. list-table:: ``enq_data`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - handle
+     - exchange handle
+   * - 19:10
+     - port
+     - remote port index
+   * - 27:20
+     - bursts
+     - number of bursts n, 1 to 255
+   * - 45:28
+     - full_bytes
+     - bytes of every burst but the last
+   * - 51:46
+     - full_frames
+     - frames of every burst but the last
+   * - 69:52
+     - last_bytes
+     - bytes of the last burst
+   * - 75:70
+     - last_frames
+     - frames of the last burst
+   * - 95:76
+     - tag
+     - passed to the transmit engine with every burst
+
+An enqueue is dropped, and ``ENQ_DROPS`` counts it, when its handle is still
+pending, when its port is at or above ``NUM_PORTS``, or when bursts is 0. A
+dropped enqueue has no other effect. Otherwise the exchange is appended to
+the end of its port's list. A handle is pending from the cycle after its
+accepted transfer until its last burst is granted. An enqueue of that handle
+in the cycle in which the last burst's ``gnt_valid`` first shows, or later,
+is not dropped for being pending.
+
+``enq_ready`` is low during a core reset and the memory clear that follows
+it. After the clear it is low only while an earlier push still occupies the
+enqueue path. With multi-burst exchanges and eligible ports in all lanes the
+block accepts an enqueue at least every fourth cycle. Single-burst exchanges
+can be accepted more slowly, because grant reads have the descriptor banks
+first. Grants never wait for an enqueue.
+
+Without contention, an accepted exchange on a port with an empty list is
+granted (its ``gnt_valid`` rises) within 24 cycles of the transfer if the
+port is eligible and its link has credit.
+
+Grants
+------
+
+Each burst of an exchange of n bursts is granted once, in order, with burst
+index 0 to n-1. Exchanges of one port are granted in the order of their
+accepted enqueues, and the next exchange's first burst comes after the last
+burst of the one before. Bursts of different ports may interleave freely.
+
+.. list-table:: grant word of link k, ``gnt_data[64k+63:64k]``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - handle
+     - exchange handle
+   * - 27:10
+     - bytes
+     - full_bytes, or last_bytes for the last burst
+   * - 33:28
+     - frames
+     - full_frames, or last_frames for the last burst
+   * - 41:34
+     - index
+     - burst index, 0 for the first burst
+   * - 42
+     - last
+     - 1 on the burst with index n-1
+   * - 62:43
+     - tag
+     - the exchange's tag
+   * - 63
+     - first
+     - 1 on the burst with index 0
+
+A grant goes to link ``GROUP_LINK`` of the port's group, as that register
+stood when the grant was picked. ``gnt_valid[k]`` stays high and
+``gnt_data`` for link k stays unchanged until a cycle with ``gnt_ready[k]``
+high. Each link has an output buffer of 8 grants. While it holds grants,
+``gnt_valid`` shows them one per cycle in the order in which they were
+picked, so with ``gnt_ready`` high a link can take one grant every cycle.
+
+Scheduling
+----------
+
+A port may be picked when it is backlogged (its list holds an exchange),
+eligible (its bucket is positive, and no alarm drain is pending for it), its
+group's link has credit, its link's output buffer has room for every grant in
+flight, and its lane is free. A pick in cycle P shows ``gnt_valid`` in cycle
+P+5 if the link's output buffer is empty and ``gnt_ready`` is high.
+
+A lane is busy for the three cycles after each of its picks, so a lane is
+picked at most once in four cycles. With eligible, backlogged ports in all
+four lanes and ``gnt_ready`` high, the block grants one burst in every cycle.
+
+The pick is a round robin at four levels, in this order.
+
+1. Link. Round robin over the links that have credit, buffer room and at
+   least one port that may be picked.
+2. Lane. For the chosen link, round robin over the free lanes that hold such
+   a port. Each link has its own lane pointer.
+3. Group. For the chosen link and lane, round robin over the groups of that
+   link that hold such a port in that lane. Each (link, lane) pair has its own
+   group pointer.
+4. Port. Round robin over the 16 ports of the chosen group in the chosen
+   lane. Each (lane, group) pair has its own port pointer.
+
+A pointer moves only on a pick that it decided, to the position after the
+one picked. The picks of one (link, lane) pair therefore visit its groups in
+turn, and the ports of a group in turn. A port that stays eligible and
+backlogged, on a link that keeps credit, is picked within 256 picks of its
+(link, lane) pair. Credit on one link never changes the order among the ports
+of another.
+
+Token buckets and refill
+------------------------
+
+Each port has a signed 24-bit bucket in bytes, a rate and a rate ceiling in
+bytes per sweep (18 bits each), a hold flag and a tick epoch. A grant charges
+the burst's bytes to the bucket. One burst can take the bucket below zero,
+and the port then waits until refills bring it above zero again.
+
+The refill sweep has a period of exactly 2,048 cycles. A cycle counter
+starts at 0 in the cycle in which ``enq_ready`` first rises after a core
+reset, and counts modulo 2,048. Port p, with lane l = p[1:0] and context
+a = p[9:2], is refilled at counter value 8a + l:
+
+    bucket = min(bucket + rate, BUCKET_DEPTH)
+
+A refill that leaves the bucket positive makes the port eligible (unless an
+alarm drain is pending for it) and may be picked from 4 cycles after the
+refill's counter value. A refill never waits for other work, so every
+context is refilled exactly every 2,048 cycles.
+
+A port's bucket is charged at its grant's pick. A pick that takes the
+bucket to zero or below makes the port ineligible for its lane's next pick.
+
+Events
+------
+
+.. list-table:: ``evt_data`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - port
+     - remote port index
+   * - 11:10
+     - kind
+     - 1 alarm, 2 warning; 0 and 3 are not defined
+   * - 31:12
+     - reserved
+     - must be 0
+
+An event whose kind is not defined, whose reserved bits are not all 0, or
+whose port is at or above ``NUM_PORTS`` is dropped and counted in
+``EVT_DROPS``.
+
+An alarm for port p transferred in cycle T makes p ineligible: no pick of p
+happens in cycle T+3 or later until a refill after the alarm's update has
+made the bucket positive again. The update follows within 64 cycles of the
+transfer without contention. It cuts the rate and drains the bucket:
+
+    cut = rate - (rate >> ALARM_SHIFT)
+    rate = cut if cut >= RATE_FLOOR, else min(rate, RATE_FLOOR)
+    bucket = min(bucket, 0)
+
+The drain removes positive tokens and keeps any debt. A refill of p that
+falls between the alarm's transfer and its update adds its rate as usual, and
+the update then drains that too. A grant picked before cycle T+3 still goes
+out and is charged as usual.
+
+A warning sets the port's hold flag at its update.
+
+The restore tick is every ``TICK_SWEEPS`` sweeps (never when it is 0). At
+the end of each sweep a sweep count is compared with ``TICK_SWEEPS``: when
+the count plus one reaches it, a tick happens, the epoch in ``STATUS``
+toggles and the count returns to 0. The count starts at 0 with the cycle
+counter. At a port's first refill after a
+tick, before the rate is added, the rate becomes min(rate + RESTORE_STEP,
+RATE_CEILING) if the hold flag is clear and the rate is below the ceiling,
+and the hold flag is then cleared.
+
+``evt_ready`` is low during a core reset and the memory clear, and while the
+event queue of the event's lane is full. Each lane's queue holds 4 events.
+
+Link credit
+-----------
+
+Each link k has a signed 16-bit credit counter. Writing ``LINK_CREDIT[k]``
+loads it and enables the link. A core reset disables every link. A disabled
+link is never picked and ignores ``crd_return[k]``. Firmware must write a
+link's credit only once its MAC has returned every credit of earlier grants,
+and with the login value. The counter then stays equal to the credits that
+the MAC can accept.
+
+Each pulse of ``crd_return[k]`` adds 1. Each grant on link k subtracts its
+frames. Both can happen in one cycle, and both take effect. A link has credit
+for a pick while its counter, less one frame for each grant picked on it and
+not yet charged, is above zero. A burst may take the counter below zero, and
+the MAC paces its frames.
+
+Without contention, a backlogged eligible port whose link gets credit back
+from ``crd_return`` in cycle T shows ``gnt_valid`` at cycle T+8 at the
+latest.
+
+Registers
+---------
+
+The APB slave decodes ``apb_paddr[11:0]`` in words. An access to an address
+that is not listed, not word aligned, or a write to a read-only register ends
+with ``apb_pslverr`` high and no effect. An access while the core is in reset
+ends with ``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5458_0001
+     - block identifier and version
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] clear done; [1] restore tick epoch
+   * - 0x008
+     - ``NUM_PORTS``
+     - RO
+     - parameter
+     - [10:0] number of remote ports
+   * - 0x010
+     - ``ALARM_SHIFT``
+     - RW
+     - 1
+     - [3:0] rate cut shift
+   * - 0x014
+     - ``RATE_FLOOR``
+     - RW
+     - 0
+     - [17:0] lowest rate after a cut
+   * - 0x018
+     - ``RESTORE_STEP``
+     - RW
+     - 0
+     - [17:0] rate step at each tick
+   * - 0x01C
+     - ``TICK_SWEEPS``
+     - RW
+     - 0
+     - [7:0] sweeps per restore tick, 0 for none
+   * - 0x020
+     - ``BUCKET_DEPTH``
+     - RW
+     - 0x40_0000
+     - [22:0] largest bucket value
+   * - 0x024
+     - ``GROUP_LINK``
+     - RW
+     - 0
+     - [2g+1:2g] link of group g
+   * - 0x030 + 4k
+     - ``LINK_CREDIT[k]``
+     - RW
+     - 0
+     - write loads [15:0] and enables link k; read gives [15:0] counter and [31] enabled
+   * - 0x040
+     - ``ENQ_DROPS``
+     - RO
+     - 0
+     - [15:0] dropped enqueues, saturating
+   * - 0x044
+     - ``EVT_DROPS``
+     - RO
+     - 0
+     - [15:0] dropped events, saturating
+   * - 0x080
+     - ``CTX_PORT``
+     - RW
+     - 0
+     - [9:0] port of the context access
+   * - 0x084
+     - ``CTX_TOKENS``
+     - RW
+     - 
+     - [23:0] bucket of port ``CTX_PORT``
+   * - 0x088
+     - ``CTX_RATE``
+     - RW
+     - 
+     - [17:0] rate of port ``CTX_PORT``
+   * - 0x08C
+     - ``CTX_CEILING``
+     - RW
+     - 
+     - [17:0] rate ceiling of port ``CTX_PORT``
+   * - 0x090
+     - ``CTX_FLAGS``
+     - RO
+     - 
+     - [0] hold flag, [1] tick epoch of port ``CTX_PORT``
+
+The ``CTX_*`` registers are windows on the token word of one port. A read
+returns the field as the word stands when the access reaches the token
+memory. A write replaces only that field. A write of ``CTX_TOKENS`` also sets
+the port's eligibility to (bucket > 0), except that a pending alarm drain
+keeps it clear. Read-only fields read as 0 where no field is listed.
+
+A context access waits for the memory clear to end, with ``apb_pready`` low.
+Every other register access takes a bounded number of cycles of both clocks.
+
+Reset
+-----
+
+Both resets are asynchronous inputs, synchronized inside the block. Each
+clears only its own domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``rst_n``
+     - 4 ``pclk`` periods (40 ns)
+     - all core state and registers, links disabled, then a 256-cycle memory clear
+   * - ``presetn``
+     - 4 ``pclk`` periods (40 ns)
+     - the APB slave; an access in flight is abandoned
+
+``rst_n`` is long enough for the APB side to see it. During a core reset the
+block grants nothing, ``gnt_valid``, ``enq_ready`` and ``evt_ready`` are low
+and ``crd_return`` is ignored. After ``rst_n`` rises, each lane clears its
+token and list words, one word of each memory every cycle, and
+``enq_ready`` and ``evt_ready`` rise when every lane is done. Grants that were
+in flight at the reset are lost, and every handle is free again.
+
+``apb_pready`` is low while the APB side is in reset. An access that starts
+in the first cycle after ``presetn`` rises waits and then completes normally.
+An access during a core reset, or one that a core reset interrupts, ends
+with ``apb_pslverr``. Two accesses on either side of either reset each
+complete or end with an error, and never return the other's data.
+
+Meeting points
+--------------
+
+Where two requests meet on one port, link or register, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - enqueue and grant of one port
+     - exchanges are granted in enqueue order; an enqueue to a port whose
+       last exchange is being granted is appended after it
+   * - push behind an exchange that is being granted
+     - every burst carries its own exchange's bytes, frames and tag
+   * - alarm and grant of one port
+     - a grant picked before T+3 is charged, then drained by the update
+   * - alarm and refill of one port
+     - the refill counts, then the update drains it
+   * - credit return and grant on one link
+     - both change the counter in the same cycle
+   * - ``CTX_TOKENS`` write and a grant or refill of the port
+     - the order is free; the result is one of the two orders
+   * - two APB accesses across a reset
+     - each completes or ends with an error; never the other's data
+   * - ``GROUP_LINK`` write and picks of the group
+     - picks after the write use the new link, grants in flight keep theirs
