@@ -1,0 +1,829 @@
+Siljan-TXS plan
+===============
+
+Siljan-TXS is the transmit shaper of our quad-port 64GFC Fibre Channel host
+bus adapter. Once per ``clk`` cycle it picks one remote port that may send its
+next frame burst and hands that burst to the transmit engine of the port's
+link. Each of up to 1,024 remote ports has a token bucket that limits its rate
+and a list of pending exchanges. Congestion events cut a port's rate on an
+alarm and hold it on a warning, and a programmable restore tick raises it
+again. The four link MACs return buffer-to-buffer credit, and a link without
+credit is not picked.
+
+The block is one flat level, ``siljan_txs``, of about 50,000 cells and twelve
+single-port SRAM macros in ASAP7. We sign it off at 820 MHz as the base
+revision and bring it to 850 MHz by a timing ECO on the routed base. The
+Siljan-TXS interface specifies everything that is seen at the ports and
+registers. This plan describes how the block is built, placed and clocked, and
+derives its main sizes and margins. The number of remote ports is the
+parameter ``NUM_PORTS`` (a multiple of 64 from 640 to 1,024, planned at 1,024),
+and the memory shapes do not change with it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``txs_sched``
+     - the pick of one port per cycle, a round robin over link, lane, group
+       and port
+   * - ``txs_elig``
+     - the eligibility vector (bucket positive, no alarm drain pending) and
+       the backlog vector (list not empty), 1,024 flops each, with their set
+       and clear ports
+   * - ``txs_token_lane`` (x4)
+     - the token memory of one lane and its read-modify-write pipeline, which
+       serves grant charges, the refill, event updates, APB context accesses
+       and the clear
+   * - ``txs_list_lane`` (x4)
+     - the list memory of one lane and its read-modify-write pipeline for
+       pushes and pops
+   * - ``txs_desc_bank`` (x4)
+     - a descriptor memory with its write buffer and an arbiter that serves
+       grant reads first
+   * - ``txs_grant``
+     - the grant pipeline from the pick to the four output buffers, and the
+       ``gnt_ready`` path
+   * - ``txs_enq``
+     - enqueue ingress, its checks, the 1,024-bit handle-busy vector and the
+       push sequence
+   * - ``txs_ratectl``
+     - event ingress, the alarm fast path, one event queue of four entries
+       per lane, the cycle counter, the sweep count and the restore tick
+   * - ``txs_credit``
+     - the signed credit counters of the four links, their grants in flight,
+       ``GROUP_LINK``, the output buffer room and the link mask
+   * - ``txs_apb``
+     - the APB slave in ``pclk`` and its half of the bridge to the core
+   * - ``txs_regs``
+     - the core's half of the bridge, the registers and the context access
+       requests
+   * - wrappers
+     - ``txs_sram_256x64``, ``txs_sram_256x32``, ``txs_sram_256x128``,
+       ``txs_clock_gate`` (integrated clock gate with test enable),
+       ``txs_sync`` (two-flop synchronizer) and ``txs_reset_sync`` (two-flop
+       reset synchronizer with a ``scan_mode`` bypass)
+
+Memories and word layouts
+-------------------------
+
+A port p keeps its token and list words in lane p[1:0] at address p[9:2], as
+given in the Siljan-TXS interface, section Port numbering. An exchange handle
+h keeps its descriptor in bank h[1:0] at address h[9:2]. Each group of 64
+ports therefore spans all four lanes, and handles spread over the four banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+   * - token T0 to T3
+     - ``fakeram_256x64``
+     - 4
+     - bucket, rate, ceiling, hold flag and tick epoch of one port
+   * - list L0 to L3
+     - ``fakeram7_256x32``
+     - 4
+     - head, tail and burst count of one port's list
+   * - descriptor D0 to D3
+     - ``fakeram_256x128``
+     - 4
+     - one exchange and its link to the next
+
+The macros are single-ported, with one cycle of read latency and no write
+mask, so every partial update is a read-modify-write.
+
+.. list-table:: token word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 23:0
+     - bucket
+     - signed, in bytes
+   * - 41:24
+     - rate
+     - bytes per sweep
+   * - 59:42
+     - ceiling
+     - highest rate that the restore tick reaches, bytes per sweep
+   * - 60
+     - hold
+     - a warning has arrived since the last tick
+   * - 61
+     - epoch
+     - tick epoch at the context's last refill
+   * - 63:62
+     -
+     - zero
+
+.. list-table:: list word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - head
+     - handle of the exchange being granted
+   * - 19:10
+     - tail
+     - handle of the last exchange
+   * - 27:20
+     - count
+     - bursts left in the head exchange, 0 for an empty list
+   * - 31:28
+     -
+     - zero
+
+.. list-table:: descriptor word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95:0
+     - payload
+     - ``enq_data`` of the accepted enqueue, unchanged
+   * - 105:96
+     - next
+     - handle of the next exchange of the same port
+   * - 113:106
+     - next count
+     - burst count of that next exchange
+   * - 127:114
+     -
+     - zero
+
+Keeping the next exchange's burst count in the descriptor lets a grant move
+the list to the next exchange without a second descriptor read. The progress
+of the head exchange lives in the list word, so a descriptor is only read on
+the grant path and written by enqueues.
+
+Rate and bucket units
+---------------------
+
+A sweep is 2,048 ``clk`` cycles, and rates are counted in bytes per sweep.
+The bucket is a signed 24-bit count of bytes, and the rate and the ceiling are
+18 bits wide. At 820 MHz there are 400,391 sweeps per second, so one unit of
+rate is about 400 kB/s. A rate of 2,048 is one byte per cycle, or 820 MB/s.
+The largest rate, 262,143, is about 105 GB/s. The same register value gives
+3.7% more bytes per second in the 850 MHz revision, so firmware programs rates
+for the clock that it runs at.
+
+Take a port with a rate of 2,048 that sends bursts of 32,768 bytes. Each
+grant takes the bucket from just above zero to about -32,700, and the next 16
+refills bring it above zero again. The port then sends one burst every 16
+sweeps, which is its 820 MB/s on average. A burst may take the bucket below
+zero, and the debt is kept, so a port's average never exceeds its rate
+whatever its burst size.
+
+The refill adds the rate and stops at ``BUCKET_DEPTH``. The sum is formed on
+25 bits before that limit, since a full bucket plus the largest rate does not
+fit in 24. A charge saturates at the most negative bucket, which only matters
+after firmware has written a deep debt through ``CTX_TOKENS``.
+
+Grant pipeline
+--------------
+
+A grant takes six cycles from the pick in cycle P to ``gnt_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action
+   * - P
+     - ``txs_sched`` picks port p. Lane p[1:0] becomes busy for P+1 to P+3.
+       The grant is counted in flight on the link of p's group, and that link
+       is kept with the grant.
+   * - P+1
+     - The token and list lanes read p's words.
+   * - P+2
+     - The list word gives the head handle h and the count c. Bank h[1:0]
+       reads h, merging any entry for h that waits in its write buffer. The
+       backlog outcome (c > 1, or head differs from tail) goes to
+       ``txs_elig``.
+   * - P+3
+     - The descriptor gives the burst's bytes and frames (full or last), its
+       index n - c, the last flag (c = 1) and the first flag (c = n). The new
+       list word is formed. The new bucket is the old one less the bytes, and
+       the eligibility outcome (new bucket above zero) is registered into
+       ``txs_elig`` at the end of the cycle. The link counter is charged with
+       the frames, and the grant leaves the in-flight count.
+   * - P+4
+     - The list and token words are written, and the grant enters the link's
+       output buffer.
+   * - P+5
+     - ``gnt_valid`` rises if the buffer was empty.
+
+The new list word at P+3 keeps the head with count c - 1 while c > 1. At
+c = 1 it moves to the next exchange (head from the descriptor's next handle,
+count from its next count) when head and tail differ, and otherwise becomes
+empty with count 0. A last burst also clears h in the handle-busy vector.
+
+The lane stays busy for three cycles so that the lane's next pick, at P+4 at
+the earliest, sees both outcomes of P. A grant's outcomes can only clear a
+bit, because a charge never raises a bucket and a pop never adds to a list.
+With eligible ports in all four lanes the lanes take turns and the block
+grants in every cycle.
+
+``gnt_ready`` goes from its pin straight to the load enable of the link's
+output register and to the buffer's read pointer. A registered ready would be
+a cycle late, so a grant would either show twice or the link would run at half
+rate. Each link's buffer holds 8 grants, which covers the four grants picked
+and not yet written, the one being picked, the one shown at the pins and two
+cycles from a freed entry to the registered room mask.
+
+Scheduler
+---------
+
+A port may be picked when its eligibility and backlog bits are set, its
+group's link is enabled, has credit and buffer room, and its lane is free. The
+pick is a round robin at four levels, in this order:
+
+1. Link: among the links with credit, room and at least one pickable port.
+2. Lane: among the free lanes that hold such a port of the chosen link, with
+   one lane pointer for each link.
+3. Group: among that link's groups that hold such a port in the chosen lane,
+   with one group pointer for each (link, lane) pair.
+4. Port: among the 16 ports of the chosen group in the chosen lane, with one
+   port pointer for each (lane, group) pair.
+
+A pointer moves only on a pick that it decided, to the position after the one
+picked. Choosing the link first and keeping the lane and group pointers per
+link means that credit on one link never changes the order among the ports of
+another. With shared pointers, a link without credit would mask groups at the
+moment their turn came, and those groups could starve.
+
+The link mask and the room mask are registered one cycle ahead for "one more
+pick on this link", and they are applied per group (through ``GROUP_LINK``)
+and per lane, never per port bit. This keeps their fan-out out of the pick.
+The 64 port picks and the group picks of every (link, lane) pair are computed
+in parallel, and the pick ends in a select. The state that the next cycle's
+pick must see is the lane-busy mask and the link and lane pointers. A lane's
+group and port pointers are not used again until the lane is free, but the
+vectors that feed them change at the end of P+3, so the whole pick still
+closes in one cycle from registered state to the registered pick.
+
+Memory slots and the refill sweep
+---------------------------------
+
+Every operation on a token or list word is a read in some cycle t and a write
+in t+3, with the value formed in between. A grant reads at P+1 and writes at
+P+4. Each lane keeps the address and new value of every operation between its
+read and its write. An operation that reads the same word one or two cycles
+after an earlier one takes the earlier one's new value in place of the read
+data, so updates never get lost. A read and a write never share a cycle,
+because the memory has one port.
+
+The refill sweep has a fixed schedule. A cycle counter starts at 0 when the
+clear after a core reset ends and counts modulo 2,048. Lane l refills context
+a with a token read at counter value 8a + l, and that slot has absolute
+priority. The refill adds the rate, limited by ``BUCKET_DEPTH``, and registers
+the eligibility outcome at the end of t+3 with its write, so the port may be
+picked from t+4. Every context is therefore refilled exactly every 2,048
+cycles, whatever the traffic. With 640 ports, contexts 160 to 255 do not
+exist and their slots stay idle.
+
+A refill read at t would collide with a grant picked in the same lane at t-4
+(whose write falls at t), at t-1 (read at t) or at t+2 (read at t+3). The
+scheduler knows the refill slots in advance and blocks exactly these three
+picks. Over one lane the blocked cycles are t+2, t+4 and t+7 modulo 8, and no
+two of them are adjacent, so a pick that a refill blocks can go in the next
+cycle. For example, lane 1 refills context 5 at counter value 41 and writes
+at 44. Its picks at 37, 40 and 43 are blocked. A port of lane 1 that becomes
+pickable at 40 is picked at 41, reads at 42 and writes at 45, clear of both
+refill cycles. The refill alone therefore delays a grant by at most one cycle.
+Note that t+4 is blocked by the lane's next refill, so a port that a refill
+makes eligible is picked at t+5 at the earliest.
+
+The other background work (events, APB context accesses, and the pushes of
+the list lanes) reads only at counter values l + 4 modulo 8 in lane l, and the
+list lanes also push at l modulo 8, where the token lane refills. Such an
+operation yields to grants: it does not start at t when the lane was picked
+at t-4 or t-1, and once started it blocks the lane's pick at t+2. Between the
+refill and these operations, a grant in an otherwise quiet lane waits at most
+two cycles.
+
+When every lane is granted continuously, lane l is picked at counter values
+l + 1 modulo 4, and each lane's memory is busy in every cycle:
+
+.. list-table:: slots of token lane l over eight cycles, counter value minus l
+   :header-rows: 1
+
+   * - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - refill read
+     - grant write
+     - grant read
+     - refill write
+     - event or APB read
+     - grant write
+     - grant read
+     - event or APB write
+
+So a four-cycle frame has two slots for background work, which carry one
+read-modify-write, and the refill takes one of them in every eight cycles.
+Events and APB context accesses share the other, one per lane in eight cycles
+at full grant rate. The phases of the four lanes differ, so they interleave
+into one grant per cycle. A short cycle model of the lane choice with these
+blocked cycles reached one grant per cycle from every start state that we
+tried, and the testbench's sustained workload measures the rate. The list lanes have
+the same grant slots and use both background slots for pushes.
+
+Rate controller
+---------------
+
+An alarm for port p, transferred in cycle T, is registered at the pin. In T+1
+``txs_ratectl`` decodes it and sends the clear through one register next to
+``txs_elig``, which clears p's bit at the end of T+2. No pick of p happens
+from T+3 on. The alarm also marks p as drain pending, and ``txs_elig`` refuses
+every set of a drain-pending port's bit, from a refill or a ``CTX_TOKENS``
+write alike. The marks are held in a small table per lane, since each lane
+has at most its four queued events and one in its pipeline.
+
+The alarm then waits in its lane's event queue for the lane's event slot,
+where one read-modify-write applies the rate cut and the drain. With
+cut = rate - (rate >> ``ALARM_SHIFT``), the rate becomes the cut when the cut
+is at least ``RATE_FLOOR``, and otherwise min(rate, ``RATE_FLOOR``), so a cut
+never raises a rate that was already below the floor. The bucket becomes
+min(bucket, 0).
+
+The drain removes positive tokens and keeps any debt, so an alarm never
+forgives what a port has overdrawn. A refill that meets the port between the
+alarm and its update adds its rate as usual, and the update drains that too.
+The drain-pending mark clears with the update's write. A grant picked before
+the clear still goes out and is charged.
+
+A warning sets the hold flag by the same kind of update.
+
+The restore tick comes every ``TICK_SWEEPS`` sweeps, and at each tick the
+epoch toggles. Each token word holds the epoch of its last refill. A refill
+that finds a different epoch in the word first applies the restore step
+(rate = min(rate + ``RESTORE_STEP``, ceiling) when the hold flag is clear and
+the rate is below the ceiling), then clears the hold flag, stores the current
+epoch and adds the rate. Because every context is refilled once per sweep and
+a tick comes at most once per sweep, one epoch bit is enough.
+
+Enqueue and the lists
+---------------------
+
+``txs_enq`` registers each enqueue at the pin and checks it. A handle that is
+still pending, a port at or above ``NUM_PORTS`` and a zero burst count drop
+the enqueue and count it in ``ENQ_DROPS``. An accepted enqueue sets its handle
+in the handle-busy vector and pushes through the list lane of its port in one
+read-modify-write. A push into an empty list sets head and tail to h and
+the count to n, and a push behind a pending exchange moves only the tail to h.
+
+The payload goes to bank h[1:0]'s write buffer as a full entry. For a push
+behind a pending exchange, the old tail's link (next handle h and next count
+n) goes to the old tail's bank as a partial entry. Both are posted before the
+list write. A bank writes full entries and merges partial ones, by its own
+read-modify-write, in cycles that no grant read uses, and a grant read merges
+any entry still waiting for its handle. A plain write of the link would
+overwrite the old tail's payload, because the macros have no write mask.
+
+Pushes and pops of one port meet only in the lane's pipeline, which orders
+them and forwards between them. The backlog bit of an empty port is set once
+its head descriptor can be read, which is as soon as the full entry is posted.
+The descriptor memories are never cleared, since a word is only reached
+through a list that points to it.
+
+Memory access budget
+--------------------
+
+.. list-table:: accesses for each exchange
+   :header-rows: 1
+
+   * - Memory
+     - Grant, each burst
+     - Push into an empty list
+     - Push behind a pending exchange
+   * - list lane
+     - 1 read, 1 write
+     - 1 read, 1 write
+     - 1 read, 1 write
+   * - descriptor bank
+     - 1 read
+     - 1 write
+     - 1 write, plus 1 read and 1 write of the old tail
+
+At one grant per cycle the grants alone use one of the four descriptor
+accesses and two of the four list accesses that the block has in each cycle.
+An exchange of two or more bursts takes at least two grant cycles, so in the
+long run at most one exchange in two cycles can be enqueued. Even if every
+push lands behind a pending exchange, the descriptor banks then carry
+1 + 3/2 = 2.5 of 4 accesses per cycle (62.5%) and the list lanes 2 + 2/2 = 3
+of 4 (75%).
+
+Single-burst exchanges at the full rate need one push per cycle. The banks
+would then carry 1 + 3 = 4 of 4 accesses and the list lanes 2 + 2 = 4 of 4,
+with no cycle left for an uneven spread of handles or ports. Grant reads keep
+the banks first and grants never wait, so the enqueue rate falls instead and
+``enq_ready`` shows it. Handles spread over handle[1:0] give the enqueue the
+best rate the banks allow.
+
+Link credit
+-----------
+
+Each link has a signed 16-bit counter. A link has credit for a pick while its
+counter, less one frame for each grant picked on it and not yet charged, is
+above zero. The charge at P+3 subtracts the burst's real frames, so a burst
+may take the counter below zero, and the MAC then paces its frames. A link
+whose login credit is below its largest burst is therefore never masked for
+good. A credit return reaches the counter one cycle after its pin register and
+the registered mask one cycle later, so a returned credit can serve a pick
+three cycles after ``crd_return``.
+
+A core reset disables every link, and a disabled link is neither picked nor
+counts returns. Writing ``LINK_CREDIT[k]`` loads the counter and enables the
+link. Firmware writes it only once the MAC has returned every credit of
+grants sent before the reset. The grants lost in a reset are forgotten by the
+block, so a return of their credit after the write would leave the counter
+permanently above what the MAC can accept.
+
+Registers and the APB bridge
+----------------------------
+
+``txs_apb`` runs on ``pclk`` and passes each access to ``txs_regs`` on
+``clk`` by a four-phase request and acknowledge. Each direction crosses
+through a two-flop ``txs_sync``, and the address, write data and read data
+are held stable while they cross. The register map is given in the Siljan-TXS
+interface, section Registers. A context access waits for the clear to end and
+then takes the event slot of the port's token lane, after any event already
+waiting there.
+
+A side starts a new request only once the other side's acknowledge has
+returned low, and the core side takes a request only after it has seen the
+request low once since its reset. These two rules keep a reset on either side
+from turning a stale request into a second access.
+
+Resets
+------
+
+Each domain has its own reset, and each reset clears only its own domain.
+Both pins are asynchronous. Inside, the resets are synchronous, because the
+kit's scan flops have no asynchronous reset, and each pin passes a two-flop
+``txs_reset_sync``. A domain's outputs therefore follow its reset pin two to
+three cycles of that domain later.
+
+A core reset returns every core flop to its reset state. Links are disabled,
+the handle-busy, eligibility and backlog vectors are cleared, grants in flight
+and in the output buffers are dropped, and the drain-pending marks, event
+queues and write buffers are emptied. The ``txs_apb`` side sees the core in
+reset through a ``txs_sync`` and ends every access during it with
+``apb_pslverr``. An APB reset returns ``txs_apb`` to idle and abandons its
+access in flight. The core side completes any access that had already reached
+it and then waits for the request to fall.
+
+Both resets must stay low for at least 4 ``pclk`` periods (40 ns). For
+``rst_n`` the length is set by the APB side, which must see the core reset.
+Otherwise an access in flight would wait for an acknowledge that the reset
+core never gives. The core's reset state reaches ``pclk`` through two flops,
+and a level that spans two ``pclk`` edges is caught cleanly by at least one of
+them, even when the other falls on its change. A third period lets the APB
+side end its access while the core is still in reset, and the fourth covers
+the few ``clk`` cycles by which the core's synchronized reset differs from the
+pin. For ``presetn`` the count is alike in its own domain. Two periods let the
+reset synchronizer catch the pin, one holds the APB slave in reset, and one
+covers the pin's unknown phase against ``pclk``. The core's synchronizer needs
+only three ``clk`` cycles, which both lengths cover many times.
+
+After a core reset ends, each lane clears its token and list memories,
+writing word 0 to 255 of each in turn, one word of each memory per cycle, for
+256 cycles. The clear owns both memories in every cycle, so it always takes
+exactly 256 cycles. A cleared token word has a zero bucket, rate and ceiling,
+and a cleared list word is empty. Grants, refills, events, enqueues and
+context accesses all wait for the clear. When the last lane finishes,
+``STATUS`` shows clear done, ``enq_ready`` and ``evt_ready`` can rise, and
+the cycle counter starts.
+
+Clocks, modes and test
+----------------------
+
+``clk`` runs at 820 MHz (1,219.5 ps) in the base and at 850 MHz (1,176.5 ps)
+after the ECO. ``pclk`` runs at 100 MHz, asynchronous to ``clk``. The only
+crossings are the bridge and the reset state, both through ``txs_sync``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - ``scan_en``, ``scan_mode``
+   * - ``func``
+     - 820 MHz, or 850 MHz
+     - 100 MHz, asynchronous
+     - low
+   * - ``shift``
+     - 100 MHz from the tester
+     - 100 MHz from the tester
+     - high
+
+The block has full scan with eight chains. The ``pclk`` flops form one chain
+and the ``clk`` flops are balanced over the other seven, so no chain crosses a
+clock. ``scan_mode`` bypasses both reset synchronizers, so the tester drives
+the resets directly, and ``scan_en`` is the shift enable of every scan flop
+and the test enable of every clock gate. The macros are not in the chains.
+
+Clock gates are instantiated through ``txs_clock_gate`` on register banks that
+share an enable: the lane pipelines, the output buffers, the register file and
+the ``pclk`` bank. Every gate's enable includes its domain's synchronized
+reset. A synchronous reset needs clock edges, and without that term a stalled
+output buffer, whose gate is closed, would keep its grants through a reset.
+
+Timing budget
+-------------
+
+We time the block at the slow corner (SS, 0.63 V, 100 C) with 5% derate early
+and late on cells and nets, and hold also at the fast corner. The macros have
+only a typical Liberty view (TT, 0.7 V, 25 C), so they carry 10%, and every
+figure below that contains a macro delay is an estimate until a slow view
+exists. Their tables are flat in slew and load: 218 ps from clock to read
+data, and 50 ps of setup and of hold on every input.
+
+.. list-table:: one ``clk`` period, in ps
+   :header-rows: 1
+
+   * - Item
+     - 820 MHz
+     - 850 MHz
+   * - period
+     - 1,219.5
+     - 1,176.5
+   * - setup uncertainty
+     - 35
+     - 35
+   * - clock derate and local skew, allowance
+     - 30
+     - 30
+   * - scan flop clock to output (``SDFHx1``, about 100 ps) with 5%
+     - 105
+     - 105
+   * - scan flop setup
+     - 40
+     - 40
+   * - macro clock to output with 10%
+     - 240
+     - 240
+   * - macro setup with 10%
+     - 55
+     - 55
+
+The hold uncertainty is 8 ps. At the fast corner a flop's clock to output is
+about 45 ps, below a macro input's 55 ps hold, so short paths into the macros
+get hold buffers.
+
+.. list-table:: logic and wire left in one cycle, in ps
+   :header-rows: 1
+
+   * - Path
+     - Example
+     - 820 MHz
+     - 850 MHz
+   * - flop to flop
+     - the scheduler's pick
+     - 1,010
+     - 966
+   * - macro to flop
+     - descriptor to the eligibility outcome at P+3
+     - 875
+     - 832
+   * - flop to macro
+     - pick to the token and list read at P+1
+     - 995
+     - 952
+   * - macro to macro
+     - list read data to the descriptor address at P+2
+     - 860
+     - 817
+
+The scheduler's pick is the path that the requirements single out. Its
+flop-to-flop figure at 850 MHz is about 920 ps at library delay. The parallel port and group picks take most of that, so the pick is placed as
+one cluster in the centre, and the insertion delay and skew of the clock come
+out of its margin (see Floorplan).
+
+The macro-to-macro path at P+2 is the longest in wire. The list data of a lane
+tile in the north-west crosses about 150 um to the descriptor row in the
+south-east, after a four-way lane select, within the macro-to-macro figure.
+The descriptor row
+faces its pins towards the centre for this reason. At P+3 the bucket, read at
+P+1 and registered, is brought next to the descriptor row, where the charge
+and the eligibility outcome are formed. Only one bit and the port then travel
+to ``txs_elig``.
+
+The port budgets count from the mean clock arrival at the port registers. The
+outside takes its share of the period, and the rest is the block's for clock
+to output, logic, wire, setup and uncertainty.
+
+.. list-table:: internal share of each port path
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside at 820 MHz
+     - Inside at 850 MHz
+   * - enqueue (``enq_*``)
+     - 45%
+     - 671 ps
+     - 647 ps
+   * - events (``evt_*``)
+     - 40%
+     - 732 ps
+     - 706 ps
+   * - credit returns (``crd_return``)
+     - 55%
+     - 549 ps
+     - 529 ps
+   * - grants (``gnt_*``)
+     - 50%
+     - 610 ps
+     - 588 ps
+   * - APB (``apb_*``), ``pclk``
+     - 40%
+     - 6,000 ps
+     - 6,000 ps
+
+Every port is registered next to its pin, except ``gnt_ready``. For a grant
+output at 850 MHz, 588 ps less the uncertainty and the flop leaves about
+450 ps for the wire to the pin. ``gnt_ready`` has 588 ps less uncertainty and
+setup, about 510 ps, for its buffer tree to the 65 load enables and the read
+pointer of its link, which sit at the east edge next to the pins.
+
+Floorplan
+---------
+
+The twelve macros take 9,831 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size
+     - Count
+     - Area
+   * - ``fakeram_256x64``
+     - 16.72 x 42 um
+     - 4
+     - 2,809 um2
+   * - ``fakeram7_256x32``
+     - 8.36 x 42 um
+     - 4
+     - 1,404 um2
+   * - ``fakeram_256x128``
+     - 16.72 x 84 um
+     - 4
+     - 5,618 um2
+
+The outline is a rectangle 1.6 times wider than tall. Its starting utilization
+of 54% counts the scan-inserted standard cells and the macros over the core.
+With 5,000 to 8,000 um2 of cells the core is then (9,831 + cells) / 0.54, from
+about 27,500 to 33,000 um2, or 210 x 131 um to 230 x 144 um. The standard
+cells then fill only 28% to 35% of the area outside the macros, which leaves
+room for the pin channels and for repair. The first synthesis sets the number.
+The outline is fixed at RTL freeze and its figure is entered here then.
+
+Every macro has its pins on one vertical edge, on M4, and blocks M1 to M4
+over its whole area. Each pin edge faces its logic across a channel of at
+least 10 um that no other pin edge uses. A lane tile puts the token and list
+macros back to back between two channels, 10 + 16.72 + 8.36 + 10 = 45.1 um
+wide and 42 um tall. The descriptor row is four macros, each with its channel
+on the west side, 4 x (16.72 + 10) = 106.9 um wide and 84 um tall.
+
+::
+
+                         north: evt_*, crd_return
+   +---------------------------------------------------------------+
+   | T0 L0       T1 L1        |  event and credit ingress          |
+   | lane 0 tile lane 1 tile  |                                    |
+   |                          |  grant pipeline, output buffers    |
+   | lane 0 and 1 logic                                            |
+ W | enqueue, handle-busy     scheduler,   +-----------------------+ E
+   | APB, bridge, registers   eligibility  | D0  | D1  | D2  | D3  | gnt_*
+   | lane 2 and 3 logic       and backlog  |                       |
+   |                                       |    descriptor row     |
+   | T2 L2       T3 L3                     |                       |
+   | lane 2 tile lane 3 tile               |                       |
+   +---------------------------------------------------------------+
+  clk, rst_n          south: scan_*
+
+Lanes 0 and 1 sit at the north-west and lanes 2 and 3 at the south-west, each
+above or below its own lane logic, so the pushes from the west edge stay short.
+Side by side the two tiles take 90.2 um of the width, and with the descriptor
+row 197 um, so about 12.5 um stays between the south-west tiles and the row
+in the smallest core.
+The row sits at the south-east, with the grant pipeline and the output buffers
+above it at the east edge, next to the grant pins. Events and credits are
+registered at the north edge, east of the lane tiles. The scheduler and its
+two vectors sit in the centre, between the four tiles and the row. Exact
+coordinates come from the first placement, and the floorplan script finds
+the macros by query.
+
+.. list-table:: macro orientation
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Pins face
+   * - T0, T1
+     - north-west tiles
+     - FS
+     - west
+   * - L0, L1
+     - north-west tiles
+     - S
+     - east
+   * - T2, T3
+     - south-west tiles
+     - N
+     - west
+   * - L2, L3
+     - south-west tiles
+     - FN
+     - east
+   * - D0 to D3
+     - south-east row
+     - N
+     - west
+
+Each orientation puts the macro's clock pin, at one end of its pin edge, on
+the side towards the centre of the die.
+
+.. list-table:: pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west
+     - ``enq_*``, ``apb_*``, ``pclk``, ``presetn``
+     - 181
+   * - north
+     - ``evt_*``, ``crd_return``
+     - 38
+   * - east
+     - ``gnt_*``
+     - 264
+   * - south, west half
+     - ``scan_*``
+     - 18
+   * - south-west corner
+     - ``clk``, ``rst_n``
+     - 2
+
+Pins on the west and east edges use the horizontal layers M4 and M6, and pins
+on the north and south edges the vertical layers M5 and M7. Where a pin lies
+beside a macro it goes on M6 or M7, since the macro blocks M4. The grant pins
+spread over the whole east edge at about 0.5 um pitch.
+
+Signals and clocks route on M1 to M7, and M8 and M9 carry only power.
+
+The clock enters at the south-west corner. A trunk on the upper signal layers
+runs from the pin to the centroid of the scheduler, and the tree is balanced
+from there, the macros' clock pins included, to at most 350 ps of insertion
+delay and 80 ps of skew. Starting the tree at the scheduler keeps the pick's
+launch and capture flops on close branches, so little of the skew lands on
+the pick.
+
+Power plan
+----------
+
+The grid has M1 rails, a sparse pair of intermediate stripes for via landing,
+a grid over each macro down to its M4 supply stripes, and a mesh on M8 and M9.
+Supply enters through bumps on M9, one for each rail every 50 um with 16 um
+pads, and these are the feed points of the drop analysis. The static drop
+budget is 3% of each rail, 21 mV at the typical 0.7 V.
+
+The macros draw 3, 5 and 8 mW for each 256x32, 256x64 and 256x128 macro, 64 mW
+in all. The descriptor row draws half of that, 32 mW over about 9,000 um2
+(3.6 W/mm2), about 46 mA from four or so bumps of each rail. A lane tile draws
+8 mW over 1,890 um2 (4.2 W/mm2), so it is denser but smaller. A drop analysis
+runs on the first floorplan with these powers. If the row reads over 2.5%, the
+descriptor macros are spread further apart before the outline is frozen.
+
+Speed bin and ECO
+-----------------
+
+The 850 MHz revision may change only cell sizes, Vt and data-path buffers, on
+at most 3% of the standard cells, and it keeps the clock tree, macros and
+flops. So the base is placed and repaired on every ``clk`` path against the
+850 MHz period and port budgets, and uses little SLVT, well below the 25% cap.
+Before the netlist is frozen, the flow reports the paths that still fail at
+850 MHz and checks that their repair fits in 3% of the cells. The ECO rounds
+are scripts on the routed base database, each proved equivalent to the frozen
+netlist and signed off as ``eco850``.
