@@ -1,0 +1,213 @@
+Siljan-TXS design review
+========================
+
+The plan is reviewed before any design work, and again after any change to
+the architecture. The review starts from the requirements and the plan alone,
+works concrete cases through the plan step by step and recomputes its budgets.
+Only faults that a failing case shows are kept. Each fault below was checked
+against the plan, and the plan now carries the fix. A high fault breaks a
+target or loses data, and a medium one misses a target in a corner case or
+leaves a budget without margin. The last column names the test or run that
+covers the case. Test names are the planned ones until the testbench has
+them.
+
+.. list-table:: review of the first plan
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - With one port pointer per group and a lane-busy mask, ports 0 and 4
+       (lane 0) and 1 (lane 1) are eligible. Each lane-0 turn comes after the
+       pointer has passed port 1, so it finds port 4 every time and port 0
+       starves. One group pointer starves a lane in the same way.
+     - high
+     - A port pointer for each (lane, group) pair, and a free lane chosen
+       before the group. Case 1 of the second review puts the link above
+       both.
+     - ``sched_fairness``, with that pattern and with crowded lanes, and an
+       assertion that every eligible, backlogged port is granted within a
+       bound of picks.
+   * - R2
+     - With ``gnt_ready`` registered at the pin, a grant taken at one edge is
+       known a cycle late. It shows twice, or the link runs at half rate, and
+       with one link's ports in all four lanes the block grants every other
+       cycle.
+     - high
+     - ``gnt_ready`` drives the output register's load enable and the
+       buffer's read pointer directly, and the buffer covers the whole loop.
+     - ``grant_full_rate``, all eligible ports on one link with
+       ``gnt_ready`` high (one grant per cycle, no duplicate), and a run with
+       random ``gnt_ready``.
+   * - R3
+     - An alarm at cycle 1 clears the bit at 3. The grant picked at 0 writes
+       its outcome (tokens still positive) at 4 and sets the bit again, so
+       the port is granted at 5 and the 6-cycle target fails.
+     - medium
+     - A grant's outcome only clears, and no source sets the bit of a port
+       whose alarm drain is pending.
+     - ``alarm_around_grant``, an alarm in each cycle around a grant of the
+       same port, with ``bench_alarm_clear_cycles``.
+   * - R4
+     - The old tail's link was posted as a plain write. Without a write mask
+       it zeroes the tail's payload, and its remaining bursts go out with zero
+       bytes.
+     - medium
+     - The link is posted as a partial entry that the bank merges by
+       read-modify-write, and grant reads merge pending entries.
+     - ``push_behind_granted``, pushes behind a multi-burst exchange while it
+       is granted, with bank contention, and the scoreboard checks every
+       burst's bytes and frames.
+   * - R5
+     - The macro rows did not fit. Eight lane macros with their channels need
+       180 um along the north and the descriptor row 107 um, against a core
+       210 to 230 um wide, leaving 5 to 18 um between rows.
+     - high
+     - Lanes 0 and 1 at the north-west, lanes 2 and 3 at the south-west, the
+       descriptor row at the south-east and the grant logic above it.
+     - First floorplan and placement, with macro legality, channel widths and
+       the congestion map in the run record.
+   * - R6
+     - Single-burst exchanges at one grant per cycle need one enqueue per
+       cycle. The list lanes and descriptor banks reach 100%, and a fixed
+       enqueue share took cycles from the grants.
+     - high
+     - An access budget per exchange. Grant reads always come first at the
+       banks, and the enqueue rate falls instead, shown by ``enq_ready``.
+     - ``enq_single_burst``, a queued backlog of single-burst exchanges at
+       full grant rate, and a mixed run that records the enqueue rate.
+   * - R7
+     - With the refill paced by free slots, a lane idle in one sweep finishes
+       it at cycle 1,023 and a lane busy in the next at 4,095, so one context
+       waits 3,072 cycles.
+     - high
+     - The refill of each context has a fixed slot from the cycle counter and
+       is served first in it.
+     - ``refill_interval``, the longest refill interval under full grant and
+       event load, with ``bench_refill_interval_cycles``.
+   * - R8
+     - The descriptor row draws 3.6 W/mm2, about 2.9% of static drop before
+       the macro grid and lower layers, against a 3% limit.
+     - medium
+     - A drop analysis on the first floorplan with the macro powers, and the
+       descriptor macros spread further if the row reads over 2.5%.
+     - Early drop run on the trial floorplan, then the sign-off drop check
+       on each layout.
+   * - R9
+     - A token outcome written at P+4 reaches the lane's next pick at P+5. A
+       port with 100 bytes and bursts of 2,048 bytes is granted at P and again
+       at P+4.
+     - medium
+     - The outcome is computed and registered by the end of P+3.
+     - ``token_below_burst``, a port with tokens below one burst, alone in
+       its lane, gets exactly one grant until its next refill.
+   * - R10
+     - A link whose login credit (8) is below its largest burst (16 frames)
+       is masked for good. Its handles never complete and in the end starve
+       the other links.
+     - high
+     - A signed link counter. A link has credit while the counter, less its
+       grants in flight, is above zero, and a burst may overdraw it.
+     - ``low_login_credit``, a low login credit with large bursts, and credit
+       exhaustion and return in mid-traffic.
+   * - R11
+     - A clock-gated bank (a full, stalled output buffer) gets no edge during
+       a synchronous reset, so stale grants show again after the reset.
+     - high
+     - Every clock gate's enable includes its domain's synchronized reset.
+     - ``reset_gated_banks``, a reset with every gated bank idle or stalled,
+       and the four-state reset simulation with no unknown control output.
+   * - R12
+     - The memory clear shared the background slots and could not finish in
+       256 cycles, while ``enq_ready`` rose at 256. An enqueue then linked
+       onto an uncleared list, and the refill set eligibility from uncleared
+       tokens.
+     - high
+     - The clear owns both memories in every cycle, and all work waits for
+       clear done.
+     - ``core_reset_mid_traffic``, a core reset alone in mid-traffic from
+       random memory contents, with an enqueue and an event in the first
+       cycle after the clear.
+   * - R13
+     - An APB context write just after a core reset lands before the clear
+       reaches its word and is erased, and a read returns data from before
+       the reset.
+     - medium
+     - Context accesses wait for clear done, which a status bit shows.
+     - ``apb_after_reset``, a context write and read in the first cycle after
+       each reset.
+   * - R14
+     - With the link fixed by p[7:6], a link gets at most 256 contexts, and
+       links 2 and 3 only 128 at 640 ports, though the shaper serves all
+       remote ports for four links.
+     - medium
+     - A 2-bit link register for each group, set by firmware.
+     - ``one_link_all_ports``, all active ports on one link, and a run at
+       ``NUM_PORTS`` = 640.
+
+The second review, of the plan with those fixes, gave five more cases. Three
+are settled as suggested and one differently. One is settled in the flow and
+stays open until the flow shows it.
+
+.. list-table:: review of the fixed plan
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Case
+     - Failing case
+     - Severity
+     - How the plan settles it
+     - Test or run
+   * - 1
+     - All links share the lane and group pointers. When a group's turn comes
+       while its link has no credit, the pointer moves past it, and a group
+       masked by credit in this way can starve.
+     - high
+     - The link is chosen first, and each link has its own lane pointer and
+       its own group pointer for each lane (Siljan-TXS plan, section
+       Scheduler).
+     - ``sched_credit_fairness``, two links with groups in one lane, one of
+       them short of credit.
+   * - 2
+     - An alarm drained the bucket to zero and so cancelled the debt that a
+       port had run up with a large burst. A port under repeated alarms then
+       sent more than its rate.
+     - medium
+     - The drain is min(bucket, 0), which removes tokens and keeps debt.
+     - ``alarm_keeps_debt``, an alarm on a port whose bucket is below zero.
+   * - 3
+     - A core reset in mid-traffic forgot the grants in flight, but the MAC
+       still returned their credit, so the link's counter stayed above the
+       MAC's real buffer count for good.
+     - high
+     - A core reset disables every link, and a disabled link ignores returns
+       until firmware writes ``LINK_CREDIT``. Firmware writes it only once the
+       MAC has returned every earlier credit.
+     - ``core_reset_credit``, a core reset with credits outstanding, returns
+       before and after the write.
+   * - 4
+     - Only the scheduler loop was prepared for 850 MHz before freeze. Other
+       paths could fail at 850 MHz in numbers that the ECO's 3% limit on
+       touched cells cannot repair.
+     - high
+     - The flow places and repairs every ``clk`` path of the base against the
+       850 MHz period and port budgets, and before freeze checks that the
+       remaining violations fit in 3% of the cells. Open until the flow shows
+       it.
+     - The base run's 850 MHz timing report and its count of cells to touch,
+       in the run record before freeze.
+   * - 5
+     - A grant could push the fixed refill slot back by one cycle, so a
+       context waited 2,049 cycles. A 2,040-cycle sweep was suggested.
+     - medium
+     - Settled differently. The refill keeps absolute priority in its fixed
+       slot, and the scheduler blocks the picks that would collide with it,
+       so every context is refilled exactly every 2,048 cycles and a grant
+       waits at most one cycle. A shorter sweep would still let grants move
+       the slot, and would make rates count in bytes per 2,040 cycles.
+     - ``refill_interval`` at full grant rate, and ``grant_latency`` next to
+       the refill slots, with ``bench_grant_latency_cycles``.
