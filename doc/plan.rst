@@ -304,13 +304,17 @@ refill cycles. The refill alone therefore delays a grant by at most one cycle.
 Note that t+4 is blocked by the lane's next refill, so a port that a refill
 makes eligible is picked at t+5 at the earliest.
 
-The other background work (events, APB context accesses, and the pushes of
-the list lanes) reads only at counter values l + 4 modulo 8 in lane l, and the
-list lanes also push at l modulo 8, where the token lane refills. Such an
-operation yields to grants: it does not start at t when the lane was picked
-at t-4 or t-1, and once started it blocks the lane's pick at t+2. Between the
-refill and these operations, a grant in an otherwise quiet lane waits at most
-two cycles.
+Events and APB context accesses of token lane l read only at counter values
+l + 4 modulo 8. While one waits, the scheduler also blocks the lane's picks
+at l and l + 3 modulo 8, which would write or read in that slot, so the
+waiting operation gets its slot unless an earlier operation writes then. The
+pushes of list lane l have no fixed slot. A push starts in any cycle that
+follows no pick of its lane and in which no operation writes. Every background
+operation that starts at t blocks the lane's pick at t+2, as the refill does.
+A waiting event leaves its lane the picks at l + 1 and l + 5 modulo 8 only.
+It can thus delay a grant by up to three cycles, but these are the picks that
+a fully granted lane makes anyway, so it costs nothing at full rate. The
+latency targets are met without such contention.
 
 When every lane is granted continuously, lane l is picked at counter values
 l + 1 modulo 4, and each lane's memory is busy in every cycle:
@@ -341,8 +345,9 @@ Events and APB context accesses share the other, one per lane in eight cycles
 at full grant rate. The phases of the four lanes differ, so they interleave
 into one grant per cycle. A short cycle model of the lane choice with these
 blocked cycles reached one grant per cycle from every start state that we
-tried, and the testbench's sustained workload measures the rate. The list lanes have
-the same grant slots and use both background slots for pushes.
+tried, and the testbench's sustained workload measures the rate. The list
+lanes have the same grant slots. A push that starts at l or l + 4 modulo 8
+fits between them and costs no pick.
 
 Rate controller
 ---------------
@@ -699,33 +704,36 @@ The outline is fixed at RTL freeze and its figure is entered here then.
 
 Every macro has its pins on one vertical edge, on M4, and blocks M1 to M4
 over its whole area. Each pin edge faces its logic across a channel of at
-least 10 um that no other pin edge uses. A lane tile puts the token and list
-macros back to back between two channels, 10 + 16.72 + 8.36 + 10 = 45.1 um
-wide and 42 um tall. The descriptor row is four macros, each with its channel
-on the west side, 4 x (16.72 + 10) = 106.9 um wide and 84 um tall.
+least 10 um that no other pin edge uses. A lane tile is the token macro, its
+channel, the list macro and its channel, 16.72 + 10 + 8.36 + 10 = 45.1 um
+wide and 42 um tall, with both pin edges facing east. The tiles sit flush
+with the core's west edge, so that no row piece narrower than a tap spacing
+is left beside them. The descriptor row is four macros, each with its channel
+on its west side, 4 x (16.72 + 10) = 106.9 um wide and 84 um tall, flush with
+the core's east edge.
 
 ::
 
-                         north: evt_*, crd_return
-   +---------------------------------------------------------------+
-   | T0 L0       T1 L1        |  event and credit ingress          |
-   | lane 0 tile lane 1 tile  |                                    |
-   |                          |  grant pipeline, output buffers    |
-   | lane 0 and 1 logic                                            |
- W | enqueue, handle-busy     scheduler,   +-----------------------+ E
-   | APB, bridge, registers   eligibility  | D0  | D1  | D2  | D3  | gnt_*
-   | lane 2 and 3 logic       and backlog  |                       |
-   |                                       |    descriptor row     |
-   | T2 L2       T3 L3                     |                       |
-   | lane 2 tile lane 3 tile               |                       |
-   +---------------------------------------------------------------+
-  clk, rst_n          south: scan_*
+                        north: evt_*, crd_return
+      +-------------------------------------------------------------+
+      | T0  L0   T1  L1      |  event and credit ingress            |
+      | lane tiles 0 and 1   |                                      |
+      |                         grant pipeline, output buffers      | E: gnt_*
+      | lane 0 and 1 logic                                          |
+  W:  | enqueue, handle-busy  scheduler  +--------------------------+
+  enq | APB, bridge           and its    | ch D0 ch D1 ch D2 ch D3  |
+  apb | registers             vectors    |                          |
+  clk | lane 2 and 3 logic               |                          |
+      | T2  L2   T3  L3                  |      descriptor row      |
+      | lane tiles 2 and 3               |                          |
+      +-------------------------------------------------------------+
+                        south: scan_*
 
 Lanes 0 and 1 sit at the north-west and lanes 2 and 3 at the south-west, each
 above or below its own lane logic, so the pushes from the west edge stay short.
 Side by side the two tiles take 90.2 um of the width, and with the descriptor
-row 197 um, so about 12.5 um stays between the south-west tiles and the row
-in the smallest core.
+row 197 um. The floorplan script requires at least 14 um between the
+south-west tiles and the row, which a core of 211 um or wider gives.
 The row sits at the south-east, with the grant pipeline and the output buffers
 above it at the east edge, next to the grant pins. Events and credits are
 registered at the north edge, east of the lane tiles. The scheduler and its
@@ -740,29 +748,20 @@ the macros by query.
      - Place
      - Orientation
      - Pins face
-   * - T0, T1
+   * - T0, L0, T1, L1
      - north-west tiles
-     - FS
-     - west
-   * - L0, L1
-     - north-west tiles
-     - S
-     - east
-   * - T2, T3
-     - south-west tiles
-     - N
-     - west
-   * - L2, L3
-     - south-west tiles
      - FN
+     - east
+   * - T2, L2, T3, L3
+     - south-west tiles
+     - S
      - east
    * - D0 to D3
      - south-east row
      - N
      - west
 
-Each orientation puts the macro's clock pin, at one end of its pin edge, on
-the side towards the centre of the die.
+The south tiles are turned by 180 degrees, so that they mirror the north ones.
 
 .. list-table:: pin sides
    :header-rows: 1
@@ -770,26 +769,27 @@ the side towards the centre of the die.
    * - Edge
      - Ports
      - Pins
-   * - west
+   * - west, between the lane tiles
      - ``enq_*``, ``apb_*``, ``pclk``, ``presetn``
      - 181
-   * - north
-     - ``evt_*``, ``crd_return``
-     - 38
-   * - east
-     - ``gnt_*``
-     - 264
-   * - south, west half
-     - ``scan_*``
-     - 18
-   * - south-west corner
+   * - west, just above the lane 2 tile
      - ``clk``, ``rst_n``
      - 2
+   * - north, east of the lane tiles
+     - ``evt_*``, ``crd_return``
+     - 38
+   * - east, above the descriptor row
+     - ``gnt_*``
+     - 264
+   * - south, between the lane tiles and the descriptor row
+     - ``scan_*``
+     - 18
 
-Pins on the west and east edges use the horizontal layers M4 and M6, and pins
-on the north and south edges the vertical layers M5 and M7. Where a pin lies
-beside a macro it goes on M6 or M7, since the macro blocks M4. The grant pins
-spread over the whole east edge at about 0.5 um pitch.
+Keeping the pins off the macros' edges leaves the channels to the macros' own
+wires. The east edge is the tightest. Above the descriptor row it has 41 to
+54 um, depending on the final outline, for 264 pins, so a pin every 0.16 to
+0.2 um, or every three to four M4 tracks. If the pins do not fit there, they
+can spread over the row on M6, which the macros do not block.
 
 Signals and clocks route on M1 to M7, and M8 and M9 carry only power.
 
@@ -803,8 +803,9 @@ the pick.
 Power plan
 ----------
 
-The grid has M1 rails, a sparse pair of intermediate stripes for via landing,
-a grid over each macro down to its M4 supply stripes, and a mesh on M8 and M9.
+The grid has M1 rails doubled on M2, a sparse M5 and M6 pair for via landing,
+a denser M5 grid over each macro down to its M4 supply bars, and a mesh on M8
+and M9.
 Supply enters through bumps on M9, one for each rail every 50 um with 16 um
 pads, and these are the feed points of the drop analysis. The static drop
 budget is 3% of each rail, 21 mV at the typical 0.7 V.
