@@ -192,7 +192,7 @@ after firmware has written a deep debt through ``CTX_TOKENS``.
 Grant pipeline
 --------------
 
-A grant takes six cycles from the pick in cycle P to ``gnt_valid``.
+A grant picked in cycle P reaches ``gnt_valid`` five cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -508,8 +508,8 @@ covers the pin's unknown phase against ``pclk``. The core's synchronizer needs
 only three ``clk`` cycles, which both lengths cover many times.
 
 After a core reset ends, each lane clears its token and list memories,
-writing word 0 to 255 of each in turn, one word of each memory per cycle, for
-256 cycles. The clear owns both memories in every cycle, so it always takes
+writing word 0 to 255 of each in turn, one word of each memory per cycle.
+The clear owns both memories in every cycle, so it always takes
 exactly 256 cycles. A cleared token word has a zero bucket, rate and ceiling,
 and a cleared list word is empty. Grants, refills, events, enqueues and
 context accesses all wait for the clear. When the last lane finishes,
@@ -576,7 +576,7 @@ data, and 50 ps of setup and of hold on every input.
    * - clock derate and local skew, allowance
      - 30
      - 30
-   * - scan flop clock to output (``SDFHx1``, about 100 ps) with 5%
+   * - scan flop clock to output (RVT ``SDFHx1``, about 100 ps) with 5%
      - 105
      - 105
    * - scan flop setup
@@ -618,15 +618,14 @@ get hold buffers.
      - 817
 
 The scheduler's pick is the path that the requirements single out. Its
-flop-to-flop figure at 850 MHz is about 920 ps at library delay. The parallel port and group picks take most of that, so the pick is placed as
-one cluster in the centre, and the insertion delay and skew of the clock come
-out of its margin (see Floorplan).
+flop-to-flop figure at 850 MHz is about 920 ps at library delay. The parallel
+port and group picks take most of that, so the pick is placed as one cluster
+in the centre, and the clock tree starts there (see Floorplan).
 
 The macro-to-macro path at P+2 is the longest in wire. The list data of a lane
 tile in the north-west crosses about 150 um to the descriptor row in the
 south-east, after a four-way lane select, within the macro-to-macro figure.
-The descriptor row
-faces its pins towards the centre for this reason. At P+3 the bucket, read at
+The descriptor row faces its pins towards the centre for this reason. At P+3 the bucket, read at
 P+1 and registered, is brought next to the descriptor row, where the charge
 and the eligibility outcome are formed. Only one bit and the port then travel
 to ``txs_elig``.
@@ -733,8 +732,8 @@ Lanes 0 and 1 sit at the north-west and lanes 2 and 3 at the south-west, each
 above or below its own lane logic, so the pushes from the west edge stay short.
 Side by side the two tiles take 90.2 um of the width, and with the descriptor
 row 197 um. The floorplan script requires at least 14 um between the
-south-west tiles and the row, which a core of 211 um or wider gives.
-The row sits at the south-east, with the grant pipeline and the output buffers
+south-west tiles and the row, which a core of 211 um or wider gives. The row
+sits at the south-east, with the grant pipeline and the output buffers
 above it at the east edge, next to the grant pins. Events and credits are
 registered at the north edge, east of the lane tiles. The scheduler and its
 two vectors sit in the centre, between the four tiles and the row. Exact
@@ -793,7 +792,7 @@ can spread over the row on M6, which the macros do not block.
 
 Signals and clocks route on M1 to M7, and M8 and M9 carry only power.
 
-The clock enters at the south-west corner. A trunk on the upper signal layers
+The clock enters on the west edge at the south-west corner. A trunk on the upper signal layers
 runs from the pin to the centroid of the scheduler, and the tree is balanced
 from there, the macros' clock pins included, to at most 350 ps of insertion
 delay and 80 ps of skew. Starting the tree at the scheduler keeps the pick's
@@ -805,9 +804,8 @@ Power plan
 
 The grid has M1 rails doubled on M2, a sparse M5 and M6 pair for via landing,
 a denser M5 grid over each macro down to its M4 supply bars, and a mesh on M8
-and M9.
-Supply enters through bumps on M9, one for each rail every 50 um with 16 um
-pads, and these are the feed points of the drop analysis. The static drop
+and M9. Supply enters through bumps on M9, one for each rail every 50 um with
+16 um pads, and these are the feed points of the drop analysis. The static drop
 budget is 3% of each rail, 21 mV at the typical 0.7 V.
 
 The macros draw 3, 5 and 8 mW for each 256x32, 256x64 and 256x128 macro, 64 mW
