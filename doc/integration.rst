@@ -37,9 +37,10 @@ is then lost with the reset. After ``rst_n`` rises, the block clears its
 token and list memories for 256 cycles, and ``enq_ready`` and ``evt_ready``
 stay low until the clear is done.
 
-A core reset forgets every grant in flight and disables every link. The
-transmit engines should drop any grant that was shown before the reset and
-not taken.
+A core reset forgets every grant in flight and every pending exchange, and
+disables every link. The command engine then treats every handle as free and
+enqueues again whatever it still wants sent. An APB reset alone leaves the
+core running with its registers unchanged.
 
 Firmware bring-up
 -----------------
