@@ -1,0 +1,13 @@
+# Tool executables and how each step calls them
+
+# synthesis
+SYNTH_EXE ?= gatesyn
+SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
+
+# place and route (OpenROAD's commands, through the stock flow)
+PNR_EXE ?= $(shell command -v laypnr)
+export OPENROAD_EXE = $(PNR_EXE)
+
+# equivalence and simulation
+EQUIV_EXE ?= eqcheck
+SIM_EXE ?= poppy
