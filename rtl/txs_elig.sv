@@ -1,7 +1,9 @@
 // Eligibility and backlog vectors, one bit per remote port. Each lane writes
 // only its own ports, so the per-lane ports decode a context and the alarm and
-// grant ports decode a full port index. Bits of ports at or above NUM_PORTS
-// stay low.
+// backlog ports decode a full port index. A grant's clear comes late in its
+// cycle, so it is registered per lane and masks the bit at once, while the
+// bit itself follows a cycle later. Bits of ports at or above NUM_PORTS stay
+// low.
 module txs_elig
   import txs_pkg::*;
 #(
@@ -24,6 +26,26 @@ module txs_elig
   output logic [HANDLES-1:0] backlog
 );
 
+  // Grant clears of the last cycle. No other write can reach such a bit in
+  // the cycle after, because a lane's background ops never start right after
+  // a pick of the lane.
+  logic [LANES-1:0] drained_valid;
+  logic [7:0] drained_context [LANES];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drained_valid <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        drained_context[lane] <= '0;
+      end
+    end else begin
+      drained_valid <= grant_clear_valid;
+      for (int lane = 0; lane < LANES; lane++) begin
+        drained_context[lane] <= grant_clear_context[lane];
+      end
+    end
+  end
+
   for (genvar port = 0; port < HANDLES; port++) begin : g_port
     if (port < NUM_PORTS) begin : g_live
       localparam int LANE = port % 4;
@@ -31,27 +53,30 @@ module txs_elig
 
       logic alarm_hit;
       logic grant_hit;
+      logic stored;
       logic refresh_hit;
       logic clear_hit;
       logic set_hit;
 
       assign alarm_hit = alarm_clear_valid & (alarm_clear_port == 10'(port));
-      assign grant_hit = grant_clear_valid[LANE] & (grant_clear_context[LANE] == 8'(CONTEXT));
+      assign grant_hit = drained_valid[LANE] & (drained_context[LANE] == 8'(CONTEXT));
       assign refresh_hit = refresh_valid[LANE] & (refresh_context[LANE] == 8'(CONTEXT));
       assign clear_hit = backlog_clear_valid & (backlog_clear_port == 10'(port));
       assign set_hit = backlog_set_valid & (backlog_set_port == 10'(port));
 
       // A grant's outcome is later in memory order than a background write of
-      // the same cycle, and an alarm clear beats both.
+      // the cycle before, and an alarm clear beats both.
       always_ff @(posedge clk) begin
         if (rst) begin
-          eligible[port] <= 1'b0;
+          stored <= 1'b0;
         end else if (alarm_hit | grant_hit) begin
-          eligible[port] <= 1'b0;
+          stored <= 1'b0;
         end else if (refresh_hit) begin
-          eligible[port] <= refresh_value[LANE];
+          stored <= refresh_value[LANE];
         end
       end
+
+      assign eligible[port] = stored & !grant_hit;
 
       always_ff @(posedge clk) begin
         if (rst) begin

@@ -42,12 +42,14 @@ module txs_list_lane
   logic [7:0] d_context;
   logic [9:0] d_handle;
   logic [7:0] d_bursts;
+  logic d_forward;
   logic c_valid;
   logic c_push;
   logic [7:0] c_context;
   logic [9:0] c_handle;
   logic [7:0] c_bursts;
   list_word_t c_word;
+  logic c_forward;
   logic w_valid;
   logic w_push;
   logic [7:0] w_context;
@@ -100,7 +102,7 @@ module txs_list_lane
   // D stage: head and count for the grant's descriptor read
   list_word_t d_word;
 
-  assign d_word = (w_valid & (w_context == d_context)) ? w_word : mem_read_data;
+  assign d_word = d_forward ? w_word : mem_read_data;
   assign head = d_word.head;
   assign count = d_word.count;
 
@@ -113,7 +115,7 @@ module txs_list_lane
   list_word_t c_next;
   logic c_empty;
 
-  assign c_in = (w_valid & (w_context == c_context)) ? w_word : c_word;
+  assign c_in = c_forward ? w_word : c_word;
   assign c_empty = (c_in.count == 8'd0);
 
   always_comb begin
@@ -159,7 +161,9 @@ module txs_list_lane
       r_bursts <= '0;
       d_bursts <= '0;
       c_bursts <= '0;
+      d_forward <= 1'b0;
       c_word <= '0;
+      c_forward <= 1'b0;
       w_word <= '0;
       w_was_empty <= 1'b0;
     end else begin
@@ -174,6 +178,7 @@ module txs_list_lane
       d_context <= r_context;
       d_handle <= r_handle;
       d_bursts <= r_bursts;
+      d_forward <= c_valid & (c_context == r_context);
 
       c_valid <= d_valid;
       c_push <= d_push;
@@ -181,6 +186,7 @@ module txs_list_lane
       c_handle <= d_handle;
       c_bursts <= d_bursts;
       c_word <= d_word;
+      c_forward <= c_valid & (c_context == d_context);
 
       w_valid <= c_valid;
       w_push <= c_push;

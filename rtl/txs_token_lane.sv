@@ -60,9 +60,11 @@ module txs_token_lane
   logic [2:0] d_kind;
   logic [7:0] d_context;
   logic d_epoch;
+  logic d_forward;
   logic c_valid;
   logic [2:0] c_kind;
   logic [7:0] c_context;
+  logic c_forward;
   token_word_t c_word;
   logic [17:0] c_shifted;
   logic w_valid;
@@ -136,7 +138,7 @@ module txs_token_lane
   logic [18:0] raised_rate;
   logic [17:0] restored_rate;
 
-  assign d_word = (w_valid & (w_context == d_context)) ? w_word : mem_read_data;
+  assign d_word = d_forward ? w_word : mem_read_data;
   assign raised_rate = {1'b0, d_word.rate} + {1'b0, restore_step};
   assign restored_rate = (raised_rate > {1'b0, d_word.ceiling}) ? d_word.ceiling : raised_rate[17:0];
 
@@ -165,7 +167,6 @@ module txs_token_lane
   // C stage: the bucket
   token_word_t c_in;
   token_word_t c_next;
-  logic c_forward;
   logic signed [24:0] bucket_wide;
   logic signed [24:0] charged;
   logic signed [24:0] refilled;
@@ -173,8 +174,6 @@ module txs_token_lane
   logic [17:0] cut_rate;
   logic c_value;
   logic [23:0] c_read_data;
-
-  assign c_forward = w_valid & (w_context == c_context);
 
   always_comb begin
     c_in = c_word;
@@ -239,8 +238,20 @@ module txs_token_lane
     endcase
   end
 
+  // Alarm drains still waiting in the event path keep the bit clear. The
+  // check is made one stage early: an alarm that reaches the pin register
+  // after it clears the bit itself a cycle after this write.
+  logic drain_pending;
+
+  always_comb begin
+    drain_pending = 1'b0;
+    for (int entry = 0; entry <= EVENT_DEPTH; entry++) begin
+      drain_pending = drain_pending | (alarm_pending_valid[entry] & (alarm_pending_context[entry] == c_context));
+    end
+  end
+
   // A grant only ever clears its port's bit
-  assign grant_clear_valid = c_valid & (c_kind == KIND_GRANT) & !c_value;
+  assign grant_clear_valid = c_valid & (c_kind == KIND_GRANT) & (charged <= 25'sd0);
   assign grant_clear_context = c_context;
 
   // Pipeline registers
@@ -257,8 +268,10 @@ module txs_token_lane
       r_context <= '0;
       d_context <= '0;
       c_context <= '0;
+      c_forward <= 1'b0;
       w_context <= '0;
       d_epoch <= 1'b0;
+      d_forward <= 1'b0;
       c_word <= '0;
       c_shifted <= '0;
       w_word <= '0;
@@ -284,12 +297,14 @@ module txs_token_lane
       d_valid <= r_valid;
       d_kind <= r_kind;
       d_context <= r_context;
+      d_forward <= c_valid & (c_context == r_context);
       d_epoch <= epoch;
 
       c_valid <= d_valid;
       c_kind <= d_kind;
       c_context <= d_context;
       c_word <= d_next;
+      c_forward <= c_valid & (c_context == d_context);
       c_shifted <= d_word.rate >> alarm_shift;
 
       w_valid <= c_valid;
@@ -297,7 +312,7 @@ module txs_token_lane
       w_context <= c_context;
       w_word <= c_next;
       w_refresh <= c_valid & ((c_kind == KIND_REFILL) | (c_kind == KIND_ALARM) | ((c_kind == KIND_CONTEXT) & access_write & (access_field == FIELD_TOKENS)));
-      w_value <= c_value;
+      w_value <= c_value & !drain_pending & (c_kind != KIND_ALARM);
       w_read_data <= c_read_data;
     end
   end
@@ -315,19 +330,9 @@ module txs_token_lane
     end
   end
 
-  // Alarm drains still waiting in the event path keep the bit clear
-  logic drain_pending;
-
-  always_comb begin
-    drain_pending = 1'b0;
-    for (int entry = 0; entry <= EVENT_DEPTH; entry++) begin
-      drain_pending = drain_pending | (alarm_pending_valid[entry] & (alarm_pending_context[entry] == w_context));
-    end
-  end
-
   assign refresh_valid = w_valid & w_refresh;
   assign refresh_context = w_context;
-  assign refresh_value = w_value & !drain_pending & (w_kind != KIND_ALARM);
+  assign refresh_value = w_value;
 
   assign context_done = w_valid & (w_kind == KIND_CONTEXT);
   assign context_read_data = w_read_data;
