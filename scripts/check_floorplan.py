@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+"""Holds the floorplan, pins, SRAMs, routing layers and scan flops to the Siljan-TXS targets."""
+
+import argparse
+import re
+
+from layout_data import Design, Masters
+
+ASPECT = 1.6
+START_UTILIZATION = 54.0
+CHANNEL = 10.0
+CLOCK_REACH = 60.0
+SIDES = {
+    "left": ("enq_", "apb_", "pclk", "presetn"),
+    "top": ("evt_", "crd_"),
+    "right": ("gnt_",),
+    "bottom": ("scan_",),
+}
+LAYERS = ("M1", "M7")
+PIN_EDGE_WEST = ("N", "FS")
+PIN_EDGE_EAST = ("FN", "S")
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--start", required=True, help="DEF of the floorplan, before placement")
+parser.add_argument("--placed", required=True, help="DEF after placement")
+parser.add_argument("--config", required=True, help="the flow's config.mk")
+args = parser.parse_args()
+
+masters = Masters()
+failures = []
+
+
+def fail(text):
+    failures.append(text)
+
+
+# outline and starting utilization
+start = Design(args.start)
+core = start.core_box(masters)
+width, height = core[2] - core[0], core[3] - core[1]
+core_area = width * height
+if abs(width / height - ASPECT) > 0.02 * ASPECT:
+    fail(f"core is {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, not {ASPECT}")
+used = sum(masters.area(master) for _, master, *_ in start.components if not masters.is_tap(master))
+utilization = 100.0 * used / core_area
+if abs(utilization - START_UTILIZATION) > 1.0:
+    fail(f"starting utilization {utilization:.1f}%, not {START_UTILIZATION}%")
+print(f"core {width:.2f} x {height:.2f} um, starting utilization {utilization:.1f}%")
+
+# SRAM orientation, pin channels and keep-outs
+placed = Design(args.placed)
+core = placed.core_box(masters)
+srams = list(placed.sram_boxes(masters))
+if len(srams) != 12:
+    fail(f"{len(srams)} SRAMs, not 12")
+channels = []
+for name, master, box, orient in srams:
+    if orient in PIN_EDGE_WEST:
+        channel = (box[0] - CHANNEL, box[1], box[0], box[3])
+    elif orient in PIN_EDGE_EAST:
+        channel = (box[2], box[1], box[2] + CHANNEL, box[3])
+    else:
+        fail(f"{name} has orientation {orient}")
+        continue
+    if channel[0] < core[0] - 1e-3 or channel[2] > core[2] + 1e-3:
+        fail(f"{name} faces the core edge with its pins")
+    channels.append((name, channel))
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3
+
+
+for name, channel in channels:
+    for other, _, box, _ in srams:
+        if other != name and overlap(channel, box):
+            fail(f"{other} stands in the pin channel of {name}")
+    for other, other_channel in channels:
+        if other < name and overlap(channel, other_channel):
+            fail(f"{name} and {other} share a pin channel")
+for index, (name, _, box, _) in enumerate(srams):
+    for other, _, other_box, _ in srams[index + 1:]:
+        gap_x = max(other_box[0] - box[2], box[0] - other_box[2])
+        gap_y = max(other_box[1] - box[3], box[1] - other_box[3])
+        if max(gap_x, gap_y) < CHANNEL - 1e-3:
+            fail(f"{name} and {other} are {max(gap_x, gap_y):.2f} um apart")
+
+# pin sides and the clock corner
+die = placed.die
+for pin, layer, x, y in placed.pins:
+    if x is None:
+        fail(f"pin {pin} is not placed")
+        continue
+    edges = {"left": abs(x - die[0]), "right": abs(die[2] - x), "bottom": abs(y - die[1]), "top": abs(die[3] - y)}
+    side = min(edges, key=edges.get)
+    if pin in ("clk", "rst_n"):
+        reach = abs(x - die[0]) + abs(y - die[1])
+        if reach > CLOCK_REACH:
+            fail(f"{pin} lies {reach:.1f} um from the south-west corner")
+        continue
+    wanted = [edge for edge, prefixes in SIDES.items() if pin.startswith(prefixes)]
+    if wanted and side != wanted[0]:
+        fail(f"pin {pin} is on the {side} edge, not the {wanted[0]}")
+    if not wanted:
+        fail(f"pin {pin} has no side in the plan")
+    if layer is None or int(layer[1:]) > int(LAYERS[1][1:]):
+        fail(f"pin {pin} is on {layer}")
+
+# routing layers in the flow settings
+with open(args.config) as config:
+    text = config.read()
+for variable, wanted in (("MIN_ROUTING_LAYER", LAYERS[0]), ("MAX_ROUTING_LAYER", LAYERS[1])):
+    match = re.search(rf"^export {variable}\s*=\s*(\S+)", text, re.M)
+    if not match or match.group(1) != wanted:
+        fail(f"{variable} is {match.group(1) if match else 'unset'}, not {wanted}")
+
+# scan flops only; chains are judged once they are stitched
+plain = [name for name, master, *_ in placed.components if master.startswith(("DFF", "DHL", "DLL", "ASYNC"))]
+scan = sum(1 for _, master, *_ in placed.components if master.startswith("SDF"))
+if plain:
+    fail(f"{len(plain)} registers without scan, such as {plain[0]}")
+print(f"{len(srams)} SRAMs, {len(placed.pins)} pins, {scan} scan flops")
+
+for text in failures:
+    print(f"FAIL: {text}")
+if failures:
+    raise SystemExit(1)
+print("floorplan check passed")
