@@ -48,14 +48,14 @@ Units
      - the grant pipeline from the pick to the four output buffers, and the
        ``gnt_ready`` path
    * - ``txs_enq``
-     - enqueue ingress, its checks, the 1,024-bit handle-busy vector and the
-       push sequence
+     - enqueue ingress, its checks, the 1,024-bit handle-busy vector, the
+       payload post and the push request
    * - ``txs_ratectl``
-     - event ingress, the alarm fast path, one event queue of four entries
-       per lane, the cycle counter, the sweep count and the restore tick
+     - the memory clear, the sweep counter and restore tick, event checks,
+       the alarm fast path and one event queue of four entries per lane
    * - ``txs_credit``
-     - the signed credit counters of the four links, their grants in flight,
-       ``GROUP_LINK``, the output buffer room and the link mask
+     - the signed credit counters of the four links, their grants in flight
+       and the link masks for the next pick
    * - ``txs_apb``
      - the APB slave in ``pclk`` and its half of the bridge to the core
    * - ``txs_regs``
@@ -66,6 +66,13 @@ Units
        ``txs_clock_gate`` (integrated clock gate with test enable),
        ``txs_sync`` (two-flop synchronizer) and ``txs_reset_sync`` (two-flop
        reset synchronizer with a ``scan_mode`` bypass)
+
+The four lanes are generated as ``g_lane[k]``, each with its token lane
+``u_token``, list lane ``u_list`` and descriptor bank ``u_desc``. Every memory
+sits in a wrapper instance ``u_sram`` with the macro inside as ``u_macro``, so
+the floorplan finds ``g_lane[k].u_token.u_sram.u_macro`` and its neighbours by
+name. The word layouts below are defined once, as packed structures in
+``txs_pkg``.
 
 Memories and word layouts
 -------------------------
@@ -226,7 +233,14 @@ A grant picked in cycle P reaches ``gnt_valid`` five cycles later.
 The new list word at P+3 keeps the head with count c - 1 while c > 1. At
 c = 1 it moves to the next exchange (head from the descriptor's next handle,
 count from its next count) when head and tail differ, and otherwise becomes
-empty with count 0. A last burst also clears h in the handle-busy vector.
+empty with count 0. The backlog bit stays set when c > 1, when head and tail
+differ, or when a push to the same list is one stage ahead (it has read the
+list but not yet written its new tail).
+
+The eligibility clear of a grant arrives late in P+3, so ``txs_elig``
+registers it per lane and masks the bit at once, and clears the stored bit a
+cycle later. No other write can reach that bit in P+4, because no background
+operation of the lane starts in the cycle after one of its picks.
 
 The lane stays busy for three cycles so that the lane's next pick, at P+4 at
 the earliest, sees both outcomes of P. A grant's outcomes can only clear a
@@ -237,9 +251,11 @@ grants in every cycle.
 ``gnt_ready`` goes from its pin straight to the load enable of the link's
 output register and to the buffer's read pointer. A registered ready would be
 a cycle late, so a grant would either show twice or the link would run at half
-rate. Each link's buffer holds 8 grants, which covers the four grants picked
-and not yet written, the one being picked, the one shown at the pins and two
-cycles from a freed entry to the registered room mask.
+rate. Each link's buffer is the output register and a FIFO of seven
+entries, and a grant bypasses the FIFO when it is empty and the register is
+free. The room test allows at most eight grants of a link between the pick
+and the output register. It ignores the pop of the current cycle, which costs
+at most one cycle and keeps ``gnt_ready`` out of the mask.
 
 Scheduler
 ---------
@@ -262,26 +278,38 @@ link means that credit on one link never changes the order among the ports of
 another. With shared pointers, a link without credit would mask groups at the
 moment their turn came, and those groups could starve.
 
-The link mask and the room mask are registered one cycle ahead for "one more
-pick on this link", and they are applied per group (through ``GROUP_LINK``)
-and per lane, never per port bit. This keeps their fan-out out of the pick.
-The 64 port picks and the group picks of every (link, lane) pair are computed
-in parallel, and the pick ends in a select. The state that the next cycle's
-pick must see is the lane-busy mask and the link and lane pointers. A lane's
-group and port pointers are not used again until the lane is free, but the
-vectors that feed them change at the end of P+3, so the whole pick still
-closes in one cycle from registered state to the registered pick.
+The requests are the eligibility and backlog vectors ANDed. For every lane
+and group, the 16 requests of the group in that lane are picked by the
+(lane, group) port pointer, all 64 picks in parallel. For every link and
+lane, the groups of that link (from ``GROUP_LINK``) with requests in that
+lane are picked by the (link, lane) group pointer, 16 picks in parallel. Each
+link then picks a free lane by its own lane pointer, and the link pointer
+picks among the links that pass the link mask and have a free lane with
+requests. A final select takes the lane, group and port of the chosen link.
+
+The lane-busy mask and the link mask are registered and act per lane and per
+link, never per port bit, which keeps their fan-out out of the pick.
+``txs_credit`` gives each link's mask twice, as if the current pick went to
+that link and as if it did not, so the scheduler only selects one of the two
+bits. The pointer enables are decoded per link from that link's own lane and
+group picks, so that no enable waits for the last select. A lane's group and
+port pointers are not used again until the lane is free, but the vectors that
+feed them change at the end of P+3, so the whole pick still closes in one
+cycle from registered state to the registered pick.
 
 Memory slots and the refill sweep
 ---------------------------------
 
 Every operation on a token or list word is a read in some cycle t and a write
 in t+3, with the value formed in between. A grant reads at P+1 and writes at
-P+4. Each lane keeps the address and new value of every operation between its
-read and its write. An operation that reads the same word one or two cycles
-after an earlier one takes the earlier one's new value in place of the read
-data, so updates never get lost. A read and a write never share a cycle,
-because the memory has one port.
+P+4. Both lane memories run the same four stages: read, data, compute and
+write. An operation that reads the same word one or two cycles after an
+earlier one takes the earlier one's new value in place of the read data. The
+whole word is forwarded from the write stage into the data stage (a read that
+the write overtook) and into the compute stage (a read one stage behind), and
+both selects are registered a stage ahead. Two operations on one word are
+therefore always seen in memory order. A read and a write never share a
+cycle, because the memory has one port.
 
 The refill sweep has a fixed schedule. A cycle counter starts at 0 when the
 clear after a core reset ends and counts modulo 2,048. Lane l refills context
@@ -304,17 +332,24 @@ refill cycles. The refill alone therefore delays a grant by at most one cycle.
 Note that t+4 is blocked by the lane's next refill, so a port that a refill
 makes eligible is picked at t+5 at the earliest.
 
+Every other background operation may read at t only if the lane was not
+picked at t-4 and is not picked at t-1, which is the scheduler's output in
+the same cycle. It then holds the lane's pick at t+2, as the refill does.
 Events and APB context accesses of token lane l read only at counter values
-l + 4 modulo 8. While one waits, the scheduler also blocks the lane's picks
-at l and l + 3 modulo 8, which would write or read in that slot, so the
-waiting operation gets its slot unless an earlier operation writes then. The
-pushes of list lane l have no fixed slot. A push starts in any cycle that
-follows no pick of its lane and in which no operation writes. Every background
-operation that starts at t blocks the lane's pick at t+2, as the refill does.
-A waiting event leaves its lane the picks at l + 1 and l + 5 modulo 8 only.
-It can thus delay a grant by up to three cycles, but these are the picks that
-a fully granted lane makes anyway, so it costs nothing at full rate. The
-latency targets are met without such contention.
+l + 4 modulo 8, a context access ahead of a waiting event. While one waits,
+the scheduler also keeps the lane's picks at l and l + 3 modulo 8 free, so
+its slot is certain. The background operations of a token lane are therefore
+never in flight together, and only grants, which change nothing but the
+bucket, are ever forwarded into them. This lets the data stage form the
+restored rate and the alarm's shift from the memory word and leaves only the
+bucket for the compute stage.
+
+A push in list lane l may read in any cycle that the rule above allows, and
+while pushes wait the scheduler keeps the lane's picks at l and l + 3 modulo 8
+free as well. A waiting event or push thus leaves its lane mainly the picks at
+l + 1 and l + 5 modulo 8, and can delay a grant by up to three cycles. These
+are the picks that a fully granted lane makes anyway, so it costs nothing at
+full rate. The latency targets are met without such contention.
 
 When every lane is granted continuously, lane l is picked at counter values
 l + 1 modulo 4, and each lane's memory is busy in every cycle:
@@ -352,54 +387,80 @@ fits between them and costs no pick.
 Rate controller
 ---------------
 
-An alarm for port p, transferred in cycle T, is registered at the pin. In T+1
-``txs_ratectl`` decodes it and sends the clear through one register next to
-``txs_elig``, which clears p's bit at the end of T+2. No pick of p happens
-from T+3 on. The alarm also marks p as drain pending, and ``txs_elig`` refuses
-every set of a drain-pending port's bit, from a refill or a ``CTX_TOKENS``
-write alike. The marks are held in a small table per lane, since each lane
-has at most its four queued events and one in its pipeline.
+An event transferred in cycle T is registered at the pin and checked in T+1.
+An alarm for a port p below ``NUM_PORTS`` is registered again as a clear next
+to ``txs_elig`` at the end of T+1, so p's bit is clear from T+3 on and no pick
+of p happens from then. The event enters its lane's queue at the end of T+1
+and waits there for the lane's event slot. ``evt_ready`` is registered, and it
+leaves room in every lane queue for the event in the pin register and one
+more, because the lane of the next event is not known when the flag is set.
 
-The alarm then waits in its lane's event queue for the lane's event slot,
-where one read-modify-write applies the rate cut and the drain. With
-cut = rate - (rate >> ``ALARM_SHIFT``), the rate becomes the cut when the cut
-is at least ``RATE_FLOOR``, and otherwise min(rate, ``RATE_FLOOR``), so a cut
-never raises a rate that was already below the floor. The bucket becomes
-min(bucket, 0).
+In the event slot, one read-modify-write applies the rate cut and the drain.
+With cut = rate - (rate >> ``ALARM_SHIFT``), the rate becomes the cut when
+the cut is at least ``RATE_FLOOR``, and otherwise min(rate, ``RATE_FLOOR``),
+so a cut never raises a rate that was already below the floor. The bucket
+becomes min(bucket, 0). The drain removes positive tokens and keeps any debt,
+so an alarm never forgives what a port has overdrawn. A refill that meets the
+port between the alarm and its update adds its rate as usual, and the update
+drains that too. A grant picked before the clear still goes out and is
+charged.
 
-The drain removes positive tokens and keeps any debt, so an alarm never
-forgives what a port has overdrawn. A refill that meets the port between the
-alarm and its update adds its rate as usual, and the update drains that too.
-The drain-pending mark clears with the update's write. A grant picked before
-the clear still goes out and is charged.
+A drain is pending while its alarm sits in the pin register or in the lane's
+queue. Once the update has started, no other background operation of the
+lane can reach its write first. Refills and ``CTX_TOKENS`` writes compare
+their context with these five entries in their compute stage and write the
+bit as "bucket above zero and no drain pending", so no 1,024-bit pending
+vector is needed.
 
 A warning sets the hold flag by the same kind of update.
 
-The restore tick comes every ``TICK_SWEEPS`` sweeps, and at each tick the
-epoch toggles. Each token word holds the epoch of its last refill. A refill
-that finds a different epoch in the word first applies the restore step
-(rate = min(rate + ``RESTORE_STEP``, ceiling) when the hold flag is clear and
-the rate is below the ceiling), then clears the hold flag, stores the current
-epoch and adds the rate. Because every context is refilled once per sweep and
-a tick comes at most once per sweep, one epoch bit is enough.
+At the end of each sweep the sweep count is compared with ``TICK_SWEEPS``,
+and a tick happens when the count plus one is at least the register value and
+the register is not 0. At each tick the epoch toggles. Each token word holds
+the epoch of its last refill, and a refill captures the current epoch when it
+reads. A refill that finds a different epoch in the word first applies the
+restore step (rate = min(rate + ``RESTORE_STEP``, ceiling) when the hold flag
+is clear and the rate is below the ceiling), then clears the hold flag,
+stores the current epoch and adds the rate. Because every context is refilled
+once per sweep and a tick comes at most once per sweep, one epoch bit is
+enough.
 
 Enqueue and the lists
 ---------------------
 
-``txs_enq`` registers each enqueue at the pin and checks it. A handle that is
-still pending, a port at or above ``NUM_PORTS`` and a zero burst count drop
-the enqueue and count it in ``ENQ_DROPS``. An accepted enqueue sets its handle
-in the handle-busy vector and pushes through the list lane of its port in one
+``txs_enq`` registers ``enq_data`` at the pin and holds it there while the
+exchange is checked, posted and pushed. In its first cycle the enqueue is
+dropped and counted in ``ENQ_DROPS`` if its handle is busy, its port is at or
+above ``NUM_PORTS`` or it has no bursts. ``enq_ready`` falls for one cycle
+after each transfer and rises again in the cycle after the push starts, so
+enqueues come at most every second cycle. A handle is busy from the cycle
+after its transfer until the cycle in which its last burst first shows on
+``gnt_valid``. Several links can show a last burst in one cycle, so the
+vector has one clear port per link.
+
+An accepted enqueue pushes through the list lane of its port in one
 read-modify-write. A push into an empty list sets head and tail to h and
 the count to n, and a push behind a pending exchange moves only the tail to h.
 
-The payload goes to bank h[1:0]'s write buffer as a full entry. For a push
-behind a pending exchange, the old tail's link (next handle h and next count
-n) goes to the old tail's bank as a partial entry. Both are posted before the
-list write. A bank writes full entries and merges partial ones, by its own
-read-modify-write, in cycles that no grant read uses, and a grant read merges
-any entry still waiting for its handle. A plain write of the link would
-overwrite the old tail's payload, because the macros have no write mask.
+``txs_enq`` posts the payload to bank h[1:0] as a full entry before the push
+starts. For a push behind a pending exchange, the push posts the old tail's
+link (next handle h and next count n) to the old tail's bank as a partial
+entry in its compute stage, one cycle before the list write. A plain write of
+the link would overwrite the old tail's payload, because the macros have no
+write mask.
+
+Each bank holds one full entry and two partial entries. A link for a handle
+whose full entry is still held merges into that entry, and a new full entry
+drops any stale link left for its handle by the handle's previous exchange. A
+grant read has the memory whenever it wants it. In other cycles the bank
+writes its full entry, or completes a partial entry by a read followed by a
+write in the next free cycle, taking the payload from the read data and the
+link from the entry. A grant read that displaces such a write makes the bank
+read again later. At P+3 the bank merges into the read data any entry that it
+still holds for the handle, the whole word from a full entry and the next
+fields from a partial one. ``txs_enq`` starts a push only if every bank has
+more free partial entries than there are pushes in flight before their
+compute stage, so a link can always be posted.
 
 Pushes and pops of one port meet only in the lane's pipeline, which orders
 them and forwards between them. The backlog bit of an empty port is set once
@@ -432,7 +493,8 @@ An exchange of two or more bursts takes at least two grant cycles, so in the
 long run at most one exchange in two cycles can be enqueued. Even if every
 push lands behind a pending exchange, the descriptor banks then carry
 1 + 3/2 = 2.5 of 4 accesses per cycle (62.5%) and the list lanes 2 + 2/2 = 3
-of 4 (75%).
+of 4 (75%). The enqueue path takes at most one exchange every second cycle,
+which is exactly this rate.
 
 Single-burst exchanges at the full rate need one push per cycle. The banks
 would then carry 1 + 3 = 4 of 4 accesses and the list lanes 2 + 2 = 4 of 4,
@@ -454,7 +516,7 @@ the registered mask one cycle later, so a returned credit can serve a pick
 three cycles after ``crd_return``.
 
 A core reset disables every link, and a disabled link is neither picked nor
-counts returns. Writing ``LINK_CREDIT[k]`` loads the counter and enables the
+counts returns, which are registered at the pin. Writing ``LINK_CREDIT[k]`` loads the counter and enables the
 link. Firmware writes it only once the MAC has returned every credit of
 grants sent before the reset. The grants lost in a reset are forgotten by the
 block, so a return of their credit after the write would leave the counter
@@ -463,13 +525,15 @@ permanently above what the MAC can accept.
 Registers and the APB bridge
 ----------------------------
 
-``txs_apb`` runs on ``pclk`` and passes each access to ``txs_regs`` on
-``clk`` by a four-phase request and acknowledge. Each direction crosses
-through a two-flop ``txs_sync``, and the address, write data and read data
-are held stable while they cross. The register map is given in the Siljan-TXS
-interface, section Registers. A context access waits for the clear to end and
-then takes the event slot of the port's token lane, after any event already
-waiting there.
+``txs_apb`` runs on ``pclk``, registers the APB inputs and passes each access
+to ``txs_regs`` on ``clk`` by a four-phase request and acknowledge. The
+address, data and direction are held in a gated register bank while the
+request is up. Each direction crosses through a two-flop ``txs_sync``. The
+core side answers a plain register at once and a context access after its
+token lane operation, and holds the acknowledge and the response until the
+request falls. Decoding is on the core side, against the register map in the
+Siljan-TXS interface, section Registers. A context access waits for the clear
+to end and then takes the next event slot of the port's token lane.
 
 A side starts a new request only once the other side's acknowledge has
 returned low, and the core side takes a request only after it has seen the
@@ -507,13 +571,14 @@ reset synchronizer catch the pin, one holds the APB slave in reset, and one
 covers the pin's unknown phase against ``pclk``. The core's synchronizer needs
 only three ``clk`` cycles, which both lengths cover many times.
 
-After a core reset ends, each lane clears its token and list memories,
-writing word 0 to 255 of each in turn, one word of each memory per cycle.
+After a core reset ends, a sequencer in ``txs_ratectl`` writes zero to word n
+of every token and list memory in cycle n, one word of each memory per
+cycle.
 The clear owns both memories in every cycle, so it always takes
 exactly 256 cycles. A cleared token word has a zero bucket, rate and ceiling,
 and a cleared list word is empty. Grants, refills, events, enqueues and
-context accesses all wait for the clear. When the last lane finishes,
-``STATUS`` shows clear done, ``enq_ready`` and ``evt_ready`` can rise, and
+context accesses all wait for the clear. When it finishes, ``STATUS`` shows
+clear done, ``enq_ready`` and ``evt_ready`` can rise, and
 the cycle counter starts.
 
 Clocks, modes and test
@@ -541,15 +606,40 @@ crossings are the bridge and the reset state, both through ``txs_sync``.
 
 The block has full scan with eight chains. The ``pclk`` flops form one chain
 and the ``clk`` flops are balanced over the other seven, so no chain crosses a
-clock. ``scan_mode`` bypasses both reset synchronizers, so the tester drives
-the resets directly, and ``scan_en`` is the shift enable of every scan flop
-and the test enable of every clock gate. The macros are not in the chains.
+clock. With the trial synthesis's 8,700 registers, a ``clk`` chain holds
+about 1,200 flops and shifts in about 12 us. ``scan_mode`` bypasses both reset
+synchronizers, so the tester drives the resets directly, and ``scan_en`` is
+the shift enable of every scan flop and the test enable of every clock gate.
+The macros are not in the chains.
 
-Clock gates are instantiated through ``txs_clock_gate`` on register banks that
-share an enable: the lane pipelines, the output buffers, the register file and
-the ``pclk`` bank. Every gate's enable includes its domain's synchronized
-reset. A synchronous reset needs clock edges, and without that term a stalled
-output buffer, whose gate is closed, would keep its grants through a reset.
+Every clock gate is a ``txs_clock_gate`` instance (``ICGx1_ASAP7_75t_R``,
+test enable on ``scan_en``) on a register bank with a shared enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gates
+     - Enable
+   * - token and list lane pipeline registers
+     - 8
+     - an operation starting or in any stage
+   * - output buffer FIFO entries
+     - 28
+     - a write into the entry
+   * - descriptor full entry payload
+     - 4
+     - a payload post
+   * - register file
+     - 1
+     - a register write
+   * - APB request and response banks, ``pclk``
+     - 2
+     - a new request, an answer
+
+Every gate's enable includes its domain's synchronized reset. A synchronous
+reset needs clock edges, and without that term a stalled output buffer, whose
+gate is closed, would keep its grants through a reset.
 
 Timing budget
 -------------
@@ -698,8 +788,11 @@ of 54% counts the scan-inserted standard cells and the macros over the core.
 With 5,000 to 8,000 um2 of cells the core is then (9,831 + cells) / 0.54, from
 about 27,500 to 33,000 um2, or 210 x 131 um to 230 x 144 um. The standard
 cells then fill only 28% to 35% of the area outside the macros, which leaves
-room for the pin channels and for repair. The first synthesis sets the number.
-The outline is fixed at RTL freeze and its figure is entered here then.
+room for the pin channels and for repair. A trial synthesis at the slow
+corner, RVT only, at 1,176 ps gave about 51,000 cells and 8,700 registers, of
+which the three 1,024-bit vectors and the output buffers make up about 5,100.
+Its cell area sets the number. The outline is fixed at RTL freeze and its
+figure is entered here then.
 
 Every macro has its pins on one vertical edge, on M4, and blocks M1 to M4
 over its whole area. Each pin edge faces its logic across a channel of at
