@@ -174,7 +174,9 @@ module txs_grant
       end else if (load) begin
         out_valid <= !fifo_empty | incoming;
         out_new <= !fifo_empty | incoming;
-        out_word <= fifo_empty ? s4_word : fifo_head;
+        if (!fifo_empty | incoming) begin
+          out_word <= fifo_empty ? s4_word : fifo_head;
+        end
       end else begin
         out_new <= 1'b0;
       end
