@@ -253,7 +253,8 @@ output register and to the buffer's read pointer. A registered ready would be
 a cycle late, so a grant would either show twice or the link would run at half
 rate. Each link's buffer is the output register and a FIFO of seven
 entries, and a grant bypasses the FIFO when it is empty and the register is
-free. The room test allows at most eight grants of a link between the pick
+free. While ``gnt_valid`` is low the register keeps its last grant, which
+spares toggles at the pins. The room test allows at most eight grants of a link between the pick
 and the output register. It ignores the pop of the current cycle, which costs
 at most one cycle and keeps ``gnt_ready`` out of the mask.
 
