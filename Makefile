@@ -34,7 +34,7 @@ FLOORPLAN_HASH := $(SYNTH_HASH)-$(call hash,flow/config.mk flow/scan_swap.tcl fl
 PLACE_HASH := $(FLOORPLAN_HASH)-$(call hash,flow/pins.tcl)
 CHECK_HASH := $(PLACE_HASH)-$(call hash,flow/place_checks.tcl constraints/func.sdc constraints/shift.sdc)
 
-.PHONY: all synth floorplan place check-floorplan check-utilization check-slvt checks clean FORCE
+.PHONY: all synth floorplan place ir check-floorplan check-utilization check-slvt checks test-checks image clean FORCE
 all: place checks
 
 $(STAMPS)/%.hash: FORCE
@@ -84,6 +84,12 @@ $(CHECKS)/place.ok: $(STAMPS)/check.hash $(RESULTS)/3_6_place_repair_timing.odb
 	done
 	touch $@
 
+# static drop on the placed grid, with the SRAM powers
+ir: $(CHECKS)/place.ok
+	$(FLOW) IR_DIR=$(CURDIR)/$(BUILD)/ir PLACED_DB=$(CURDIR)/$(RESULTS)/3_6_place_repair_timing.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=3_ir run > $(BUILD)/ir.log 2>&1 || { tail -5 $(BUILD)/ir.log; exit 1; }
+	cat $(BUILD)/ir/ir.txt
+
 # own checks of the targets that sign-off does not measure
 check-floorplan: $(RESULTS)/2_floorplan.odb $(CHECKS)/place.ok
 	python3 scripts/check_floorplan.py --start $(RESULTS)/2_floorplan.def \
@@ -96,6 +102,18 @@ check-slvt: $(CHECKS)/place.ok
 	python3 scripts/check_slvt.py $(CHECKS)/siljan_txs.placed.def
 
 checks: check-floorplan check-utilization check-slvt
+
+# each own check must fail on its bad input
+test-checks:
+	! python3 scripts/check_utilization.py tests/cases/overfull.def
+	! python3 scripts/check_slvt.py tests/cases/slvt_heavy.def
+	! python3 scripts/check_floorplan.py --start tests/cases/floorplan_bad.def \
+	  --placed tests/cases/floorplan_bad.def --config tests/cases/config_bad.mk
+
+# picture of the placed design, without the M8 and M9 mesh
+image: $(CHECKS)/place.ok
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(CHECKS)/siljan_txs.placed.def IMAGE_FILE=$(BUILD)/placed.png \
+	  openroad -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
 
 clean:
 	rm -rf $(BUILD)

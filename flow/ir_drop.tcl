@@ -54,7 +54,7 @@ foreach net {VDD VSS} {
   set points {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "M9"} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
         continue
       }
       set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

@@ -93,6 +93,8 @@ for pin, layer, x, y in placed.pins:
         continue
     edges = {"left": abs(x - die[0]), "right": abs(die[2] - x), "bottom": abs(y - die[1]), "top": abs(die[3] - y)}
     side = min(edges, key=edges.get)
+    if layer is None or int(layer[1:]) > int(LAYERS[1][1:]):
+        fail(f"pin {pin} is on {layer}")
     if pin in ("clk", "rst_n"):
         reach = abs(x - die[0]) + abs(y - die[1])
         if reach > CLOCK_REACH:
@@ -103,8 +105,6 @@ for pin, layer, x, y in placed.pins:
         fail(f"pin {pin} is on the {side} edge, not the {wanted[0]}")
     if not wanted:
         fail(f"pin {pin} has no side in the plan")
-    if layer is None or int(layer[1:]) > int(LAYERS[1][1:]):
-        fail(f"pin {pin} is on {layer}")
 
 # routing layers in the flow settings
 with open(args.config) as config:
