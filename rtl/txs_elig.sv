@@ -26,22 +26,26 @@ module txs_elig
   output logic [HANDLES-1:0] backlog
 );
 
-  // Grant clears of the last cycle. No other write can reach such a bit in
-  // the cycle after, because a lane's background ops never start right after
-  // a pick of the lane.
+  // Grant clears of the last cycle, with the context held as two one-hot
+  // halves so that each bit needs only one gate to find its own. No other
+  // write can reach such a bit in the cycle after, because a lane's
+  // background ops never start right after a pick of the lane.
   logic [LANES-1:0] drained_valid;
-  logic [7:0] drained_context [LANES];
+  logic [15:0] drained_group [LANES];
+  logic [15:0] drained_index [LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       drained_valid <= '0;
       for (int lane = 0; lane < LANES; lane++) begin
-        drained_context[lane] <= '0;
+        drained_group[lane] <= '0;
+        drained_index[lane] <= '0;
       end
     end else begin
       drained_valid <= grant_clear_valid;
       for (int lane = 0; lane < LANES; lane++) begin
-        drained_context[lane] <= grant_clear_context[lane];
+        drained_group[lane] <= 16'd1 << grant_clear_context[lane][7:4];
+        drained_index[lane] <= 16'd1 << grant_clear_context[lane][3:0];
       end
     end
   end
@@ -59,7 +63,7 @@ module txs_elig
       logic set_hit;
 
       assign alarm_hit = alarm_clear_valid & (alarm_clear_port == 10'(port));
-      assign grant_hit = drained_valid[LANE] & (drained_context[LANE] == 8'(CONTEXT));
+      assign grant_hit = drained_valid[LANE] & drained_group[LANE][CONTEXT / 16] & drained_index[LANE][CONTEXT % 16];
       assign refresh_hit = refresh_valid[LANE] & (refresh_context[LANE] == 8'(CONTEXT));
       assign clear_hit = backlog_clear_valid & (backlog_clear_port == 10'(port));
       assign set_hit = backlog_set_valid & (backlog_set_port == 10'(port));

@@ -35,6 +35,8 @@ module txs_list_lane
   logic r_valid;
   logic r_push;
   logic [7:0] r_context;
+  logic [7:0] r_grant_context;
+  logic [7:0] r_push_context;
   logic [9:0] r_handle;
   logic [7:0] r_bursts;
   logic d_valid;
@@ -90,7 +92,7 @@ module txs_list_lane
   logic bank_clk;
   logic bank_enable;
 
-  assign bank_enable = start | r_valid | d_valid | c_valid | w_valid | rst;
+  assign bank_enable = r_valid | d_valid | c_valid | w_valid | rst;
 
   txs_clock_gate u_gate (
     .clk (clk),
@@ -141,24 +143,41 @@ module txs_list_lane
   assign link_entry.next_handle = c_handle;
   assign link_entry.next_count = c_bursts;
 
-  always_ff @(posedge bank_clk) begin
+  // Read stage. The pick's context is loaded without a select, because the
+  // pick arrives at the end of the scheduler loop.
+  always_ff @(posedge clk) begin
     if (rst) begin
       r_valid <= 1'b0;
+      r_push <= 1'b0;
+      r_grant_context <= '0;
+      r_push_context <= '0;
+      r_handle <= '0;
+      r_bursts <= '0;
+    end else begin
+      r_valid <= start;
+      r_push <= !pick_here;
+      r_grant_context <= pick_context;
+      r_push_context <= push_context;
+      r_handle <= push_handle;
+      r_bursts <= push_bursts;
+    end
+  end
+
+  assign r_context = r_push ? r_push_context : r_grant_context;
+
+  always_ff @(posedge bank_clk) begin
+    if (rst) begin
       d_valid <= 1'b0;
       c_valid <= 1'b0;
       w_valid <= 1'b0;
-      r_push <= 1'b0;
       d_push <= 1'b0;
       c_push <= 1'b0;
       w_push <= 1'b0;
-      r_context <= '0;
       d_context <= '0;
       c_context <= '0;
       w_context <= '0;
-      r_handle <= '0;
       d_handle <= '0;
       c_handle <= '0;
-      r_bursts <= '0;
       d_bursts <= '0;
       c_bursts <= '0;
       d_forward <= 1'b0;
@@ -167,12 +186,6 @@ module txs_list_lane
       w_word <= '0;
       w_was_empty <= 1'b0;
     end else begin
-      r_valid <= start;
-      r_push <= !pick_here;
-      r_context <= pick_here ? pick_context : push_context;
-      r_handle <= push_handle;
-      r_bursts <= push_bursts;
-
       d_valid <= r_valid;
       d_push <= r_push;
       d_context <= r_context;

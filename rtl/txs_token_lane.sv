@@ -56,6 +56,10 @@ module txs_token_lane
   logic r_valid;
   logic [2:0] r_kind;
   logic [7:0] r_context;
+  logic r_grant;
+  logic [7:0] r_grant_context;
+  logic [2:0] r_other_kind;
+  logic [7:0] r_other_context;
   logic d_valid;
   logic [2:0] d_kind;
   logic [7:0] d_context;
@@ -123,7 +127,7 @@ module txs_token_lane
   logic bank_clk;
   logic bank_enable;
 
-  assign bank_enable = start | r_valid | d_valid | c_valid | w_valid | rst;
+  assign bank_enable = r_valid | d_valid | c_valid | w_valid | rst;
 
   txs_clock_gate u_gate (
     .clk (clk),
@@ -192,7 +196,6 @@ module txs_token_lane
 
   always_comb begin
     c_next = c_in;
-    c_value = 1'b0;
     case (c_kind)
       KIND_GRANT: begin
         if (charged < -25'sd8388608) begin
@@ -226,7 +229,15 @@ module txs_token_lane
       default: begin
       end
     endcase
-    c_value = !c_next.bucket[23] & (c_next.bucket != '0);
+  end
+
+  // New eligibility, taken from the sums rather than the limited bucket
+  always_comb begin
+    if (c_kind == KIND_REFILL) begin
+      c_value = (refilled > 25'sd0) & (bucket_depth != '0);
+    end else begin
+      c_value = !access_data[23] & (access_data != '0);
+    end
   end
 
   always_comb begin
@@ -255,17 +266,43 @@ module txs_token_lane
   assign grant_clear_context = c_context;
 
   // Pipeline registers
-  always_ff @(posedge bank_clk) begin
+  // Read stage. The pick's context is loaded without a select, because the
+  // pick arrives at the end of the scheduler loop.
+  always_ff @(posedge clk) begin
     if (rst) begin
       r_valid <= 1'b0;
+      r_grant <= 1'b0;
+      r_grant_context <= '0;
+      r_other_kind <= KIND_REFILL;
+      r_other_context <= '0;
+    end else begin
+      r_valid <= start;
+      r_grant <= pick_here;
+      r_grant_context <= pick_context;
+      if (refill_go) begin
+        r_other_kind <= KIND_REFILL;
+        r_other_context <= sweep_next[SWEEP_BITS-1:3];
+      end else if (context_go) begin
+        r_other_kind <= KIND_CONTEXT;
+        r_other_context <= context_address;
+      end else begin
+        r_other_kind <= event_alarm ? KIND_ALARM : KIND_WARNING;
+        r_other_context <= event_context;
+      end
+    end
+  end
+
+  assign r_kind = r_grant ? KIND_GRANT : r_other_kind;
+  assign r_context = r_grant ? r_grant_context : r_other_context;
+
+  always_ff @(posedge bank_clk) begin
+    if (rst) begin
       d_valid <= 1'b0;
       c_valid <= 1'b0;
       w_valid <= 1'b0;
-      r_kind <= KIND_GRANT;
       d_kind <= KIND_GRANT;
       c_kind <= KIND_GRANT;
       w_kind <= KIND_GRANT;
-      r_context <= '0;
       d_context <= '0;
       c_context <= '0;
       c_forward <= 1'b0;
@@ -279,21 +316,6 @@ module txs_token_lane
       w_value <= 1'b0;
       w_read_data <= '0;
     end else begin
-      r_valid <= start;
-      if (pick_here) begin
-        r_kind <= KIND_GRANT;
-        r_context <= pick_context;
-      end else if (refill_go) begin
-        r_kind <= KIND_REFILL;
-        r_context <= sweep_next[SWEEP_BITS-1:3];
-      end else if (context_go) begin
-        r_kind <= KIND_CONTEXT;
-        r_context <= context_address;
-      end else begin
-        r_kind <= event_alarm ? KIND_ALARM : KIND_WARNING;
-        r_context <= event_context;
-      end
-
       d_valid <= r_valid;
       d_kind <= r_kind;
       d_context <= r_context;
