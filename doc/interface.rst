@@ -298,8 +298,11 @@ tick, before the rate is added, the rate becomes min(rate + RESTORE_STEP,
 RATE_CEILING) if the hold flag is clear and the rate is below the ceiling,
 and the hold flag is then cleared.
 
-``evt_ready`` is low during a core reset and the memory clear, and while the
-event queue of the event's lane is full. Each lane's queue holds 4 events.
+``evt_ready`` is low during a core reset and the memory clear, and while any
+lane's event queue could not take one more event beyond those already
+accepted. Each lane's queue holds 4 events, and each lane takes one event
+from its queue in every eight cycles, so an event rate of one in eight cycles
+is always accepted.
 
 Link credit
 -----------
@@ -451,8 +454,11 @@ clears only its own domain.
      - 4 ``pclk`` periods (40 ns)
      - the APB slave; an access in flight is abandoned
 
-``rst_n`` is long enough for the APB side to see it. During a core reset the
-block grants nothing, ``gnt_valid``, ``enq_ready`` and ``evt_ready`` are low
+``rst_n`` is long enough for the APB side to see it. The core follows
+``rst_n`` through a two-flop synchronizer, so its outputs respond from the
+third cycle after ``rst_n`` falls, and a transfer in the first two cycles is
+taken as before the reset. From then on, during a core reset the block grants
+nothing, ``gnt_valid``, ``enq_ready`` and ``evt_ready`` are low
 and ``crd_return`` is ignored. After ``rst_n`` rises, each lane clears its
 token and list words, one word of each memory every cycle, and
 ``enq_ready`` and ``evt_ready`` rise when every lane is done. Grants that were
