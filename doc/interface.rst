@@ -302,7 +302,7 @@ and the hold flag is then cleared.
 lane's event queue could not take one more event beyond those already
 accepted. Each lane's queue holds 4 events, and each lane takes one event
 from its queue in every eight cycles, so an event rate of one in eight cycles
-is always accepted.
+is accepted while no APB context access is waiting.
 
 Link credit
 -----------
