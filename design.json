@@ -28,9 +28,27 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "tb_siljan_txs",
+    "files": ["model/txs_model.sv", "tb/tb_siljan_txs.sv"],
+    "inc": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=one_link +seed=2",
+      "+test=fairness +seed=3",
+      "+test=alarm +seed=4",
+      "+test=push +seed=5",
+      "+test=refill +seed=6",
+      "+test=credit +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=apb_reset +seed=9",
+      "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=mixed +seed=11"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/txs_model.sv",
   "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},

@@ -1,0 +1,198 @@
+Siljan-TXS verification
+=======================
+
+The top-level testbench ``tb_siljan_txs`` drives ``siljan_txs`` only through
+its ports and checks it against a reference model written from the Siljan-TXS
+interface specification. The model (``model/txs_model.sv``) is a
+SystemVerilog package. The bench (``tb/tb_siljan_txs.sv``) holds the clocks,
+the port drivers, the APB master, the scoreboard and the tests. Each run
+selects one test with ``+test=NAME`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``.
+
+How the bench checks
+--------------------
+
+``clk`` runs at the period that ``+period_ns`` gives and ``pclk`` at 10 ns,
+started 3.7 ns late, so the two clocks have a ratio of 8.2 and no fixed
+phase. Inputs change a quarter period after a rising edge and outputs are
+read three quarters in.
+
+The scoreboard follows every exchange from its accepted enqueue. Every grant
+shown on a link must be the next burst of the oldest pending exchange of its
+port, with the handle, bytes, frames, index, first, last and tag of that
+exchange, on the link that ``GROUP_LINK`` gave its group when it was picked.
+A grant for a handle that is not pending is a duplicate or a stray grant, and
+an exchange that never completes is a lost grant. Drops of enqueues and
+events are predicted and compared with ``ENQ_DROPS`` and ``EVT_DROPS``. The
+valid/ready rule is checked on every link in every cycle.
+
+The pick of a grant is not seen at the ports. With ``gnt_ready`` high and an
+empty buffer it lies exactly 5 cycles before ``gnt_valid``. After a stall the
+bench keeps a window of cycles instead, bounded by the pick of the previous
+grant on the link. The model runs 200 cycles behind the bench, so that each
+pick, refill, alarm, credit return and APB write is applied in cycle order.
+It keeps each bucket as an interval that covers every order that the
+specification leaves free (an alarm's update against a refill, an APB write
+against a refill). A pick is legal only if the bucket can be positive at it,
+counting refills from 4 cycles before, and if no alarm of the port blocks it
+from 3 cycles after the alarm until a refill after the update. A link may be
+picked only while its counter, less one frame for each grant that can still
+be in flight, can be above zero.
+
+Exact picks give two more rules: at most one pick in a cycle, and a lane at
+most once in four cycles. In steady windows the fairness tests check the
+round robin directly. Each (lane, group) port pointer and each (link, lane)
+group pointer must pick the next member of its candidate set after the one it
+picked before.
+
+``CTX_*``, ``LINK_CREDIT`` and ``STATUS`` reads are checked when the model
+reaches the end of the access. A read of ``CTX_TOKENS`` must lie within the
+bucket's values over the access.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - Checks
+     - Review cases
+   * - ``+test=workload +seed=1``
+     - A queued backlog of single-burst exchanges in all lanes, taken at one
+       grant per cycle. Then 32 ports in all four lanes on four links with
+       ``gnt_ready`` high, concurrent enqueues and events (warnings, alarms on
+       eight ports, malformed events), and a probe port in each lane with one
+       burst per refill. Grant rate over 4,096 cycles, refill interval.
+     - R6, R7; the activity for power
+   * - ``+test=one_link +seed=2``
+     - Sixteen ports in every group and lane, all on link 2: one grant per
+       cycle, then random ``gnt_ready`` (a grant must wait in 90% of the
+       cycles with ``gnt_ready`` high), then a ``GROUP_LINK`` move in
+       mid-traffic.
+     - R2, R14
+   * - ``+test=fairness +seed=3``
+     - Ports 0 and 4 in lane 0 with port 1 in lane 1, and a second group in
+       both lanes; crowded lanes with six groups on two links and a bound of
+       256 picks for every eligible backlogged port; groups 1 and 9 on link
+       1 and group 5 on link 0, all in lane 0, with link 1 getting one credit
+       back at a time.
+     - R1, case 1
+   * - ``+test=alarm +seed=4``
+     - An alarm in each of eight cycles around a grant of a port picked every
+       four cycles; an alarm on a port in debt (rate 1,000, one token, a
+       60,000-byte burst) that must keep its debt for two sweeps; alarms just
+       before and after a refill; a warning that holds the restore step; a
+       burst of events into one lane's queue; malformed events.
+     - R3, case 2
+   * - ``+test=push +seed=5``
+     - Grant latency of an exchange on an idle port (24 cycles at most);
+       pushes behind an exchange at every stage of its grants while
+       background traffic uses the same descriptor bank; an enqueue of a
+       pending handle, and of a handle one cycle before and in the cycle its
+       last burst shows; zero bursts.
+     - R4
+   * - ``+test=refill +seed=6``
+     - A port with tokens below one burst, alone in its lane, gets exactly
+       one grant between two refills. Lane 2 idle in even sweeps and busy in
+       odd ones, with its picks placed on the cycle before the probe's refill
+       slot. Bucket depth 3,000 allows three 1,000-byte bursts per refill.
+     - R7, R9, case 5
+   * - ``+test=credit +seed=7``
+     - Returns to a disabled link are ignored. Credit return to
+       ``gnt_valid`` latency, ten times. Login credit 8 with 16-frame bursts
+       on link 1, the MAC holding its credits in mid-traffic, and the counter
+       read while negative.
+     - R10
+   * - ``+test=core_reset +seed=8``
+     - Core reset at its minimum length with link 0 stalled and full and link
+       3 idle; an enqueue and an event waiting through the clear go in its
+       first cycle; the MAC returns credits of lost grants, and the links
+       stay disabled and at zero until ``LINK_CREDIT`` is written; a port
+       whose tokens the reset cleared is not granted; a context write in the
+       first ``pclk`` cycle after ``rst_n`` rises survives the clear, and a
+       read after another reset returns cleared data; the same after
+       ``presetn``; both resets together in mid-traffic.
+     - R11, R12, R13, case 3
+   * - ``+test=apb_reset +seed=9``
+     - The register map: reset values, field widths, ``apb_pslverr`` for
+       missing, unaligned and read-only addresses. ``presetn`` alone in
+       mid-traffic. ``presetn`` and then ``rst_n`` swept over one access in
+       steps of 1.37 ns and 2.3 ns; the access ends or errs and the next one
+       returns its own data.
+     - R13
+   * - ``+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10``
+     - Both resets at their minimum length from a random state, register and
+       context values after the clear, traffic; then both resets released 25
+       ns apart.
+     - R12
+   * - ``+test=mixed +seed=11``
+     - Random ``gnt_ready`` on all links, small login credits with a slow
+       MAC, random rates, tokens and ceilings, alarms and warnings with the
+       restore tick, ``GROUP_LINK`` moves, context reads and dropped
+       enqueues, for 10,000 cycles.
+     - R2, R10
+
+R14's second run, at ``NUM_PORTS`` = 640, needs a parameter that the bench
+does not set. The bench reads ``NUM_PORTS`` and uses only ports below it, so
+the same runs serve a smaller build.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - How it is measured
+     - Target
+   * - ``grant_rate_pct``
+     - workload
+     - grants shown in 4,096 cycles with eligible backlogged ports in all
+       lanes, times 100 per cycle
+     - 100
+   * - ``refill_interval_cycles``
+     - workload
+     - longest interval between the refills behind two grants of a probe
+       port; a refill is placed at the probe's slot when the pick follows it
+       within 512 cycles, else 4 cycles before the pick
+     - at most 2,048
+   * - ``alarm_clear_cycles``
+     - alarm
+     - one more than the latest pick of the alarmed port, counted from the
+       alarm's transfer, over the eight offsets
+     - at most 6
+   * - ``grant_latency_cycles``
+     - credit
+     - cycles from a credit return to ``gnt_valid`` of a backlogged eligible
+       port alone in its lane and link
+     - at most 8
+
+The runs also print ``cycles`` and figures for information only:
+``single_burst_grant_rate_pct``, ``single_burst_enqueue_rate_pct`` and
+``mixed_enqueue_rate_pct`` (workload), ``one_link_grant_rate_pct`` and
+``one_link_random_ready_use_pct`` (one_link), ``enqueue_grant_latency_cycles``
+(push) and ``refill_interval_idle_lane_cycles`` (refill).
+
+Running
+-------
+
+``scripts/bench.sh`` builds the bench in Verilator under ``build/tb`` and runs
+every entry of ``design.json``, or the plusargs it is given. It makes
+run-time copies of the kit's fakeram models with the write corrected to a
+plain write, and of the kit's clock-gate cell, which builds in Verilator as it
+is. ``tools/sim.mk`` runs the same tests in the simulator, in four states,
+with the design starting from a random state.
+
+Limits
+------
+
+The bench infers picks from the ports. While a link is stalled the pick
+window grows, and the token check is skipped for a pick whose window holds a
+refill, an alarm or an APB write of its port. The credit bound counts a grant
+as charged once it can have been shown. A register write is placed anywhere
+in its access, so writes of ``CTX_TOKENS`` are made only where the port is not
+being picked, and events only where the port's next refill is more than 160
+cycles away.
