@@ -11,3 +11,6 @@ export OPENROAD_EXE = $(PNR_EXE)
 # equivalence and simulation
 EQUIV_EXE ?= eqcheck
 SIM_EXE ?= poppy
+
+# scan shift simulation: a netlist with the kit's cell models, timing left out
+SCAN_SIM = $(SIM_EXE) sim --top scan_shift_tb -nospecify

@@ -1,0 +1,43 @@
+# Equivalence of a layout's netlist with the RTL: eqcheck against gatesyn's reference
+#
+# The reference leaves out scan_out, which the RTL ties low, and the netlist loses those ports
+# by flow/equiv_netlist.tcl. scan_en is held low, and the synthesis stages guide the search.
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one folder below.
+
+EQUIV_DB ?= $(RESULTS)/3_6_place_repair_timing.odb
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_LIBS = $(wildcard $(LIB_NLDM)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*) \
+  $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(LIB_NLDM)/$(m).lib)
+LIB_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: equiv
+equiv: $(EQUIV_DB)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_EXE) ref --top siljan_txs $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram_256x128,--lib $(LIB_NLDM)/$(m).lib) \
+	  --lib $(LIB_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --remove-port scan_out \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -5 $(EQUIV_DIR)/ref.log; exit 1; }
+	EQUIV_DB=$(EQUIV_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(PNR_EXE) -exit flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+	  || { tail -5 $(EQUIV_DIR)/netlist.log; exit 1; }
+	cp -al $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'siljan_txs'"; \
+	  echo "verilog_design2_top: 'siljan_txs'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
+	folder=$$(realpath $(EQUIV_DIR)) && cd $$folder && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" run.log; exit $$status; }
