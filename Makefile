@@ -31,10 +31,14 @@ endif
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call hash,$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk constraints/func.sdc)-$(FLOW_CLK_PERIOD_PS)
 FLOORPLAN_HASH := $(SYNTH_HASH)-$(call hash,flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl)
-PLACE_HASH := $(FLOORPLAN_HASH)-$(call hash,flow/pins.tcl)
+PLACE_HASH := $(FLOORPLAN_HASH)-$(call hash,flow/pins.tcl flow/scan_stitch.tcl)
 CHECK_HASH := $(PLACE_HASH)-$(call hash,flow/place_checks.tcl constraints/func.sdc constraints/shift.sdc)
+CTS_HASH := $(PLACE_HASH)-$(call hash,flow/clock_trunk.tcl flow/clock_repair.tcl)
+GRT_HASH := $(CTS_HASH)
+ROUTE_HASH := $(GRT_HASH)
+FINISH_HASH := $(ROUTE_HASH)-$(call hash,flow/final_layers.tcl)
 
-.PHONY: all synth floorplan place ir check-floorplan check-utilization check-slvt checks test-checks image clean FORCE
+.PHONY: all synth floorplan place cts grt route finish ir signoff signoff-scripts check-clock check-scan check-scan-final scan-sim test-layout-checks check-floorplan check-utilization check-slvt checks test-checks image clean FORCE
 all: place checks
 
 $(STAMPS)/%.hash: FORCE
@@ -84,6 +88,32 @@ $(CHECKS)/place.ok: $(STAMPS)/check.hash $(RESULTS)/3_6_place_repair_timing.odb
 	done
 	touch $@
 
+# clock tree from the repaired placement, then timing repair against it
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.hash $(CHECKS)/place.ok
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(FLOW) do-cts
+
+# global route, judged before detailed route
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash $(RESULTS)/4_cts.odb
+	$(FLOW) do-5_1_grt
+
+# detailed route and filler cells
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.hash $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final report, DEF and the merged GDS
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.hash $(RESULTS)/5_route.odb
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+
 # static drop on the placed grid, with the SRAM powers
 ir: $(CHECKS)/place.ok
 	$(FLOW) IR_DIR=$(CURDIR)/$(BUILD)/ir PLACED_DB=$(CURDIR)/$(RESULTS)/3_6_place_repair_timing.odb \
@@ -101,7 +131,55 @@ check-utilization: $(CHECKS)/place.ok
 check-slvt: $(CHECKS)/place.ok
 	python3 scripts/check_slvt.py $(CHECKS)/siljan_txs.placed.def
 
-checks: check-floorplan check-utilization check-slvt
+check-scan: $(CHECKS)/place.ok
+	python3 scripts/check_scan.py $(CHECKS)/siljan_txs.placed.def
+
+checks: check-floorplan check-utilization check-slvt check-scan
+
+# own checks of the routed layout, run after sign-off
+FINAL_DEF := $(RESULTS)/6_final.def
+SCAN := $(BUILD)/scan
+CLOCK := $(BUILD)/clock
+SRAM_MODELS := $(foreach m,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/verilog/$(m).v)
+
+# skew and insertion delay of clk at each corner, on the flow's extracted parasitics
+check-clock: $(RESULTS)/6_final.gds
+	@mkdir -p $(CLOCK)
+	for corner in SS TT FF; do \
+	  DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(RESULTS)/6_final.spef CORNER=$$corner OUT_FILE=$(CLOCK)/$$corner.txt \
+	    openroad -exit scripts/clock_tree.tcl > $(CLOCK)/$$corner.log 2>&1; status=$$?; \
+	  cat $(CLOCK)/$$corner.txt 2>/dev/null; grep -h "FAIL\|Error" $(CLOCK)/$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+$(SCAN)/cells.v: scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $@
+
+# chains traced on the routed DEF, then a shift through each of them on the final netlist
+check-scan-final: $(RESULTS)/6_final.gds
+	@mkdir -p $(SCAN)
+	python3 scripts/check_scan.py $(FINAL_DEF) --plusargs $(SCAN)/chains.args
+
+scan-sim: check-scan-final $(SCAN)/cells.v
+	$(SCAN_SIM) scripts/scan_shift_tb.sv $(RESULTS)/6_final.v $(SCAN)/cells.v $(SRAM_MODELS) \
+	  -f $(SCAN)/chains.args > $(SCAN)/shift.log 2>&1 || { grep -h "chain\|rror" $(SCAN)/shift.log | tail -12; exit 1; }
+	grep -h "^chain" $(SCAN)/shift.log
+
+signoff-scripts: $(RESULTS)/6_final.gds
+	status=0; \
+	python3 scripts/check_utilization.py $(FINAL_DEF) || status=1; \
+	python3 scripts/check_slvt.py $(FINAL_DEF) || status=1; \
+	python3 scripts/check_floorplan.py --start $(RESULTS)/2_floorplan.def --placed $(FINAL_DEF) --config flow/config.mk || status=1; \
+	$(MAKE) --no-print-directory check-clock || status=1; \
+	$(MAKE) --no-print-directory scan-sim || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_DB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
+
+# the sign-off command on the routed layout, then the own checks; both must pass
+signoff: $(RESULTS)/6_final.gds
+	signoff run -j $(NUM_CORES) --out build/signoff/siljan_txs signoff/siljan_txs.toml; \
+	  status=$$?; $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 # each own check must fail on its bad input
 test-checks:
@@ -109,11 +187,25 @@ test-checks:
 	! python3 scripts/check_slvt.py tests/cases/slvt_heavy.def
 	! python3 scripts/check_floorplan.py --start tests/cases/floorplan_bad.def \
 	  --placed tests/cases/floorplan_bad.def --config tests/cases/config_bad.mk
+	! python3 scripts/check_scan.py tests/cases/scan_crossed.def
+
+# the layout's own checks on built bad inputs: the placement before its clock tree, and the
+# final netlist with one scan input tied low
+test-layout-checks: $(CHECKS)/place.ok check-scan-final $(SCAN)/cells.v
+	! DEF_FILE=$(CHECKS)/siljan_txs.placed.def CORNER=SS OUT_FILE=$(CLOCK)/untreed.txt \
+	  openroad -exit scripts/clock_tree.tcl > $(CLOCK)/untreed.log 2>&1
+	grep -h FAIL $(CLOCK)/untreed.log
+	python3 scripts/break_chain.py $(RESULTS)/6_final.v $(SCAN)/broken.v
+	! $(SCAN_SIM) scripts/scan_shift_tb.sv $(SCAN)/broken.v $(SCAN)/cells.v $(SRAM_MODELS) \
+	  -f $(SCAN)/chains.args > $(SCAN)/broken.log 2>&1
+	grep -h "wrong" $(SCAN)/broken.log | grep -v " 0 wrong"
 
 # picture of the placed design, without the M8 and M9 mesh
 image: $(CHECKS)/place.ok
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(CHECKS)/siljan_txs.placed.def IMAGE_FILE=$(BUILD)/placed.png \
 	  openroad -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
+
+include tools/eqcheck.mk
 
 clean:
 	rm -rf $(BUILD)

@@ -18,7 +18,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Functional mode holds the test controls low: no shift, and the reset synchronizers are in the path.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free (SCAN_EN_FREE), so that repair also sees the shift paths' hold.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # no shift in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+}
 set_case_analysis 0 [get_ports scan_mode]
 
 # on-chip variation
@@ -78,9 +82,16 @@ set_output_delay {*}$apb_side -min 0 $apb_outputs
 set_input_delay {*}$core_side 0 [get_ports rst_n]
 set_input_delay {*}$apb_side 0 [get_ports presetn]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
 set_max_delay $pclk_period -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+
+# Shift times the reset pins as plain tester inputs with hold, so the flow keeps their hold
+# check and repairs it.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  # asynchronous reset pin, no hold
+  set_false_path -hold -from [get_ports rst_n]
+  # asynchronous reset pin, no hold
+  set_false_path -hold -from [get_ports presetn]
+}
 
 # clk and pclk are asynchronous. Every crossing is a synchronized request and acknowledge
 # with data held stable, so each direction is bounded to one core period, without hold.
@@ -89,6 +100,15 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# scan_en is held low here, so the chain ends carry no functional data.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# scan chain ends, timed as in shift but at the functional clocks: chain 0 on pclk, the rest on clk
+set scan_delay [expr {0.40 * $clk_period}]
+set core_scan_inputs [get_ports {scan_in[7] scan_in[6] scan_in[5] scan_in[4] scan_in[3] scan_in[2] scan_in[1]}]
+set core_scan_outputs [get_ports {scan_out[7] scan_out[6] scan_out[5] scan_out[4] scan_out[3] scan_out[2] scan_out[1]}]
+set_input_delay {*}$core_side -max $scan_delay $core_scan_inputs
+set_input_delay {*}$core_side -min 0 $core_scan_inputs
+set_output_delay {*}$core_side -max $scan_delay $core_scan_outputs
+set_output_delay {*}$core_side -min 0 $core_scan_outputs
+set_input_delay {*}$apb_side -max $apb_delay [get_ports {scan_in[0]}]
+set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$apb_side -max $apb_delay [get_ports {scan_out[0]}]
+set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[0]}]

@@ -40,3 +40,23 @@ export MAX_ROUTING_LAYER = M7
 export PRE_IO_PLACEMENT_TCL = $(HOOK_DIR)pins.tcl
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+
+# scan: chains stitched by location after the first global placement, and repair sees the
+# shift paths because the flow leaves scan_en free
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HOOK_DIR)scan_stitch.tcl
+export SCAN_EN_FREE = 1
+
+# clock tree: own trunk to the scheduler, BUFx12 tree below it, upper layers above the leaves
+export PRE_CTS_TCL = $(HOOK_DIR)clock_trunk.tcl
+export POST_CTS_TCL = $(HOOK_DIR)clock_repair.tcl
+export CTS_EXTRA_ARGS ?=
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(SDC_FILE)
+export MIN_CLK_ROUTING_LAYER = M5
+
+# repair: hold at FF with margin, since the SRAM inputs need about 50 ps there
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# final report: M8 and M9 get the extraction rules' resistance
+export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)final_layers.tcl

@@ -2,8 +2,8 @@
 #
 # Enqueue and APB enter on the west edge between the lane tiles, events and credits on the
 # north edge east of the lane tiles, grants leave on the east edge above the descriptor row.
-# The clock comes in at the south-west corner, just above the lane 2 tile, with the core reset
-# beside it. pclk and presetn sit with the APB pins. Scan pins use the south edge between the
+# The clock comes in at the south-west corner, on M6 over the lane 2 tile, and the core reset
+# sits just above that tile. pclk and presetn sit with the APB pins. Scan pins use the south edge between the
 # lane tiles and the descriptor row.
 
 set block [ord::get_db_block]
@@ -55,7 +55,17 @@ proc port_names {patterns} {
 }
 
 # south-west corner
-set_io_pin_constraint -pin_names {clk rst_n} -region [span left $west_low [expr {$west_low + 3.0}]]
+# The lane 2 tile blocks M1 to M4 up to the west edge, so the clock pin takes M6, between the
+# M6 straps at the bottom of the grid, and its trunk runs over the SRAMs.
+set clock_track ""
+foreach y [[$block findTrackGrid [[ord::get_db_tech] findLayer M6]] getGridY] {
+  if {$y >= [$die yMin] + 5 * $dbu} {
+    set clock_track [expr {$y / double($dbu)}]
+    break
+  }
+}
+place_pin -pin_name clk -layer M6 -location [list [expr {$die_lx + 0.2}] $clock_track] -pin_size {0.4 0.032}
+set_io_pin_constraint -pin_names rst_n -region [span left $west_low [expr {$west_low + 3.0}]]
 
 # west edge
 set west_pins [port_names {pclk presetn apb_* enq_*}]

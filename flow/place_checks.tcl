@@ -71,8 +71,9 @@ foreach net {VDD VSS} {
 
 }
 
-# sign-off constraints at the sign-off period
+# sign-off constraints at the sign-off period, scan_en held as sign-off holds it
 set mode $::env(CHECK_MODE)
+unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 0
 set log $out/$mode.sdc.log
 sta::redirect_file_begin $log

@@ -9,9 +9,9 @@ from layout_data import Design, Masters
 ASPECT = 1.6
 START_UTILIZATION = 54.0
 CHANNEL = 10.0
-CLOCK_REACH = 60.0
+CLOCK_REACH = 10.0
 SIDES = {
-    "left": ("enq_", "apb_", "pclk", "presetn"),
+    "left": ("enq_", "apb_", "pclk", "presetn", "rst_n"),
     "top": ("evt_", "crd_"),
     "right": ("gnt_",),
     "bottom": ("scan_",),
@@ -95,10 +95,10 @@ for pin, layer, x, y in placed.pins:
     side = min(edges, key=edges.get)
     if layer is None or int(layer[1:]) > int(LAYERS[1][1:]):
         fail(f"pin {pin} is on {layer}")
-    if pin in ("clk", "rst_n"):
-        reach = abs(x - die[0]) + abs(y - die[1])
-        if reach > CLOCK_REACH:
-            fail(f"{pin} lies {reach:.1f} um from the south-west corner")
+    if pin == "clk":
+        reach = max(x - die[0], y - die[1])
+        if side not in ("left", "bottom") or reach > CLOCK_REACH:
+            fail(f"clk lies {reach:.1f} um from the south-west corner on the {side} edge")
         continue
     wanted = [edge for edge, prefixes in SIDES.items() if pin.startswith(prefixes)]
     if wanted and side != wanted[0]:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of SLVT cells among the placed standard cells."""
+"""Share of SLVT cells among the placed standard cells, taps and fill left out."""
 
 import argparse
 
@@ -14,7 +14,7 @@ masters = Masters()
 design = Design(args.def_file)
 flavors = {}
 for _, master, *_ in design.components:
-    if masters.is_sram(master):
+    if masters.is_sram(master) or masters.is_filler(master) or masters.is_tap(master):
         continue
     if master not in masters.size:
         raise SystemExit(f"FAIL: {master} is no cell of the kit")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of the placed core: cells, taps and SRAMs over the core area."""
+"""Utilization of the placed core: cells, taps and SRAMs over the core area, fill left out."""
 
 import argparse
 
@@ -18,6 +18,8 @@ cells = sram = 0.0
 for name, master, status, *_ in design.components:
     if status == "UNPLACED":
         raise SystemExit(f"FAIL: {name} is not placed")
+    if masters.is_filler(master):
+        continue
     if masters.is_sram(master):
         sram += masters.area(master)
     else:

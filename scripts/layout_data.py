@@ -41,6 +41,9 @@ class Masters:
     def is_tap(self, master):
         return self.kind.get(master, "") in ("CORE WELLTAP", "ENDCAP PRE", "ENDCAP POST")
 
+    def is_filler(self, master):
+        return self.kind.get(master, "") == "CORE SPACER"
+
 
 class Design:
     """Outline, rows, components and pins of a DEF."""
