@@ -31,7 +31,7 @@ endif
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call hash,$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk constraints/func.sdc)-$(FLOW_CLK_PERIOD_PS)
 FLOORPLAN_HASH := $(SYNTH_HASH)-$(call hash,flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl)
-PLACE_HASH := $(FLOORPLAN_HASH)-$(call hash,flow/pins.tcl flow/scan_stitch.tcl)
+PLACE_HASH := $(FLOORPLAN_HASH)-$(call hash,flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl)
 CHECK_HASH := $(PLACE_HASH)-$(call hash,flow/place_checks.tcl constraints/func.sdc constraints/shift.sdc)
 CTS_HASH := $(PLACE_HASH)-$(call hash,flow/clock_trunk.tcl flow/clock_repair.tcl)
 GRT_HASH := $(CTS_HASH)
@@ -200,10 +200,11 @@ test-layout-checks: $(CHECKS)/place.ok check-scan-final $(SCAN)/cells.v
 	  -f $(SCAN)/chains.args > $(SCAN)/broken.log 2>&1
 	grep -h "wrong" $(SCAN)/broken.log | grep -v " 0 wrong"
 
-# picture of the placed design, without the M8 and M9 mesh
-image: $(CHECKS)/place.ok
-	QT_QPA_PLATFORM=offscreen DEF_FILE=$(CHECKS)/siljan_txs.placed.def IMAGE_FILE=$(BUILD)/placed.png \
+# picture of the routed design: cells, SRAMs and the clock wires, in 64 colours
+image: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$(BUILD)/routed_full.png \
 	  openroad -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
+	magick $(BUILD)/routed_full.png -colors 64 PNG8:$(BUILD)/routed.png
 
 include tools/eqcheck.mk
 

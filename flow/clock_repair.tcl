@@ -71,6 +71,7 @@ dict for {sram original} $::sram_clock_nets {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
 }
+global_connect
 detailed_placement
 
 # time each SRAM's candidates, one round for all SRAMs at a time

@@ -80,6 +80,7 @@ foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $input_net
 }
+global_connect
 set_dont_touch [get_cells $::clock_trunk_cells]
 utl::info FLW 932 [format "clock trunk of %d buffers to the scheduler centre at %.1f, %.1f um" \
   $stage [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]]

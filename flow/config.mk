@@ -60,3 +60,8 @@ export SETUP_SLACK_MARGIN = 0
 
 # final report: M8 and M9 get the extraction rules' resistance
 export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)final_layers.tcl
+
+# Port buffers: repair may not remove them after placement, and the placement's repair,
+# which takes no such setting, has those it removed put back.
+export SKIP_BUFFER_REMOVAL = 1
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HOOK_DIR)port_buffers.tcl
