@@ -1,9 +1,9 @@
-# Picture of a DEF without the M8 and M9 mesh; DEF_FILE and IMAGE_FILE name the files
+# Picture of a DEF: cells, SRAMs and the clock nets' wires, without the supply grid
 source [file join [file dirname [info script]] read_layout.tcl]
 
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 900}]
 set options {}
-foreach layer {M8 M9 V7 V8} {
-  lappend options -display_option [list "Layers/$layer" false]
+foreach group {Nets/Power Nets/Ground Nets/Signal "Instances/Physical/Fill cell" "Shape Types/Pins"} {
+  lappend options -display_option [list $group false]
 }
 save_image -width $width {*}$options $::env(IMAGE_FILE)
