@@ -64,7 +64,8 @@ Runs
        grant per cycle. Then 32 ports in all four lanes on four links with
        ``gnt_ready`` high, concurrent enqueues and events (warnings, alarms on
        eight ports, malformed events), and a probe port in each lane with one
-       burst per refill. Grant rate over 4,096 cycles, refill interval.
+       burst per refill. Grant rate over 4,096 cycles, refill interval, and
+       an enqueue taken at least every fourth cycle.
      - R6, R7; the activity for power
    * - ``+test=one_link +seed=2``
      - Sixteen ports in every group and lane, all on link 2: one grant per
@@ -171,8 +172,8 @@ Figures
      - at most 8
 
 The runs also print ``cycles`` and figures for information only:
-``single_burst_grant_rate_pct``, ``single_burst_enqueue_rate_pct`` and
-``mixed_enqueue_rate_pct`` (workload), ``one_link_grant_rate_pct`` and
+``single_burst_grant_rate_pct``, ``single_burst_enqueue_rate_pct``,
+``mixed_enqueue_rate_pct`` and ``enqueue_wait_max_cycles`` (workload), ``one_link_grant_rate_pct`` and
 ``one_link_random_ready_use_pct`` (one_link), ``enqueue_grant_latency_cycles``
 (push) and ``refill_interval_idle_lane_cycles`` (refill).
 
