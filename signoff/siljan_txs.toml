@@ -27,12 +27,56 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The scan chain ends are timed in func too, so that no endpoint is left unconstrained, at
+# 40% of their chain's clock as in shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
 # Clocks, resets and scan pins have no functional budget; they take the interfaces' driver and load.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# APB bridge: a four-phase request and acknowledge through two-flop synchronizers, with the
+# request bank and the response held stable while the handshake is up.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.acknowledge"]
+modes = ["func"]
+reason = "request and acknowledge of the APB bridge, each through a txs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_data", "u_apb.request_write"]
+modes = ["func"]
+reason = "request bank held while the request is high, loaded by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.response_data", "u_regs.response_error"]
+modes = ["func"]
+reason = "response held while the acknowledge is high, loaded by the APB side only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first", "u_apb.u_core_reset_sync.first"]
+modes = ["func"]
+reason = "the core reset pin enters through txs_reset_sync, and the APB side sees the core's reset through a txs_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_reset_sync.first"]
+modes = ["func"]
+reason = "the APB reset pin enters through txs_reset_sync"
 
 [[inserted]]
 hold = { scan_en = 0 }
