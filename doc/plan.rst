@@ -550,14 +550,21 @@ kit's scan flops have no asynchronous reset, and each pin passes a two-flop
 ``txs_reset_sync``. A domain's outputs therefore follow its reset pin two to
 three cycles of that domain later.
 
-A core reset returns every core flop to its reset state. Links are disabled,
-the handle-busy, eligibility and backlog vectors are cleared, grants in flight
-and in the output buffers are dropped, and the drain-pending marks, event
-queues and write buffers are emptied. The ``txs_apb`` side sees the core in
-reset through a ``txs_sync`` and ends every access during it with
-``apb_pslverr``. An APB reset returns ``txs_apb`` to idle and abandons its
-access in flight. The core side completes any access that had already reached
-it and then waits for the request to fall.
+A core reset returns every core flop to its reset state, except the bridge's
+response register. Links are disabled, the handle-busy, eligibility and
+backlog vectors are cleared, grants in flight and in the output buffers are
+dropped, and the drain-pending marks, event queues and write buffers are
+emptied. The ``txs_apb`` side sees the core in reset through a ``txs_sync``
+and ends every access during it with ``apb_pslverr``. An APB reset returns
+``txs_apb`` to idle and abandons its access in flight. The core side completes
+any access that had already reached it and then waits for the request to fall.
+
+The response register is loaded only with an answer and has no reset. A core
+reset drops the acknowledge at once, but the ``pclk`` side can still see the
+old acknowledge for two of its cycles before it sees the reset. It then
+completes the access with the response, which is still the answer to that
+access. With a reset value the read would end without an error and return
+zero.
 
 Both resets must stay low for at least 4 ``pclk`` periods (40 ns). For
 ``rst_n`` the length is set by the APB side, which must see the core reset.

@@ -181,20 +181,22 @@ module txs_regs
   assign context_field = address[3:2] - 2'd1;
   assign context_write_data = request_data[23:0];
 
+  logic answer_plain;
+  logic answer_context;
+
+  assign answer_plain = (state == STATE_IDLE) & plain;
+  assign answer_context = (state == STATE_WAIT) & context_done;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= STATE_IDLE;
       acknowledge <= 1'b0;
-      response_data <= '0;
-      response_error <= 1'b0;
     end else begin
       case (state)
         STATE_IDLE: begin
           if (plain) begin
             state <= STATE_ANSWER;
             acknowledge <= 1'b1;
-            response_error <= bad;
-            response_data <= (bad | request_write) ? '0 : read_value;
           end else if (begin_access) begin
             state <= STATE_CONTEXT;
           end
@@ -208,8 +210,6 @@ module txs_regs
           if (context_done) begin
             state <= STATE_ANSWER;
             acknowledge <= 1'b1;
-            response_error <= 1'b0;
-            response_data <= request_write ? '0 : {8'd0, context_read_data};
           end
         end
         default: begin
@@ -219,6 +219,20 @@ module txs_regs
           end
         end
       endcase
+    end
+  end
+
+  // The response has no reset. A core reset drops the acknowledge at once,
+  // but the pclk side can still see it high for two of its cycles before it
+  // sees the reset, and it then takes the response, which must still be the
+  // answer to its own access.
+  always_ff @(posedge clk) begin
+    if (answer_plain) begin
+      response_error <= bad;
+      response_data <= (bad | request_write) ? '0 : read_value;
+    end else if (answer_context) begin
+      response_error <= 1'b0;
+      response_data <= request_write ? '0 : {8'd0, context_read_data};
     end
   end
 
