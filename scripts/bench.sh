@@ -30,7 +30,10 @@ printf '%s\n' $build/kit/fakeram_256x64.v $build/kit/fakeram7_256x32.v $build/ki
   $build/kit/icg.v "${design_files[@]}" "${bench_files[@]}" > $build/files.f
 [ "${1:-}" = "--files" ] && exit 0
 
+# Split output and -O1 keep the C++ build to minutes instead of a quarter of an hour.
 verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   --top-module tb_siljan_txs -Mdir $build/obj -f $build/files.f > $build/build.log 2>&1 || { tail -40 $build/build.log; exit 1; }
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -47,7 +50,8 @@ for run in "${runs[@]}"; do
   # shellcheck disable=SC2086
   $build/obj/Vtb_siljan_txs $run +period_ns=$period > "$build/$name.log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  verdict=$(tail -1 "$build/$name.log")
+  # Verilator's own report follows the bench's last line.
+  verdict=$(grep -v '^- ' "$build/$name.log" | tail -1)
   printf '%-40s %-12s %6.2f s\n' "$name" "$verdict" "$seconds"
   [ "$verdict" = "BENCH PASS" ] || status=1
 done
