@@ -64,7 +64,8 @@ Runs
        grant per cycle. Then 32 ports in all four lanes on four links with
        ``gnt_ready`` high, concurrent enqueues and events (warnings, alarms on
        eight ports, malformed events), and a probe port in each lane with one
-       burst per refill. Grant rate over 4,096 cycles, refill interval, and
+       burst per refill, in a group shared with workers of its lane. Every
+       eligible backlogged port is picked within 256 picks of its pair. Grant rate over 4,096 cycles, refill interval, and
        an enqueue taken at least every fourth cycle.
      - R6, R7; the activity for power
    * - ``+test=one_link +seed=2``
