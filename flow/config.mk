@@ -65,3 +65,8 @@ export PRE_FINAL_REPORT_TCL = $(HOOK_DIR)final_layers.tcl
 # which takes no such setting, has those it removed put back.
 export SKIP_BUFFER_REMOVAL = 1
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HOOK_DIR)port_buffers.tcl
+
+# Extraction reads long nets slower than the placement estimate: one NAND2x1 across the
+# core reached 463 ps of slew at SS against Liberty's 320 ps, so repair keeps a margin.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
