@@ -333,25 +333,6 @@ refill cycles. The refill alone therefore delays a grant by at most one cycle.
 Note that t+4 is blocked by the lane's next refill, so a port that a refill
 makes eligible is picked at t+5 at the earliest.
 
-Every other background operation may read at t only if the lane was not
-picked at t-4 and is not picked at t-1, which is the scheduler's output in
-the same cycle. It then holds the lane's pick at t+2, as the refill does.
-Events and APB context accesses of token lane l read only at counter values
-l + 4 modulo 8, a context access ahead of a waiting event. While one waits,
-the scheduler also keeps the lane's picks at l and l + 3 modulo 8 free, so
-its slot is certain. The background operations of a token lane are therefore
-never in flight together, and only grants, which change nothing but the
-bucket, are ever forwarded into them. This lets the data stage form the
-restored rate and the alarm's shift from the memory word and leaves only the
-bucket for the compute stage.
-
-A push in list lane l may read in any cycle that the rule above allows, and
-while pushes wait the scheduler keeps the lane's picks at l and l + 3 modulo 8
-free as well. A waiting event or push thus leaves its lane mainly the picks at
-l + 1 and l + 5 modulo 8, and can delay a grant by up to three cycles. These
-are the picks that a fully granted lane makes anyway, so it costs nothing at
-full rate. The latency targets are met without such contention.
-
 When every lane is granted continuously, lane l is picked at counter values
 l + 1 modulo 4, and each lane's memory is busy in every cycle:
 
@@ -377,13 +358,34 @@ l + 1 modulo 4, and each lane's memory is busy in every cycle:
 
 So a four-cycle frame has two slots for background work, which carry one
 read-modify-write, and the refill takes one of them in every eight cycles.
-Events and APB context accesses share the other, one per lane in eight cycles
-at full grant rate. The phases of the four lanes differ, so they interleave
-into one grant per cycle. A short cycle model of the lane choice with these
-blocked cycles reached one grant per cycle from every start state that we
-tried, and the testbench's sustained workload measures the rate. The list
-lanes have the same grant slots. A push that starts at l or l + 4 modulo 8
-fits between them and costs no pick.
+The phases of the four lanes differ, so they interleave into one grant per
+cycle. The refill blocks every other pair of picks four cycles apart, so
+whenever the block grants in every cycle, each lane is picked at exactly these
+phases. The testbench's sustained workload measures the rate.
+
+Every other background operation reads only in a slot that this pattern
+leaves free, and waits for it. It may read at t only if the lane was not
+picked at t-4 and is not picked at t-1, which is the scheduler's output in
+the same cycle, and it then holds the lane's pick at t+2, as the refill does.
+Events and APB context accesses of token lane l read at counter values l + 4
+modulo 8, a context access ahead of a waiting event. The picks that this slot
+rules out, at l, l + 3 and l + 6 modulo 8, are none of a fully granted lane's,
+so at full rate an event or context access costs no grant. If a pick has
+taken the slot, the waiting operation claims the next one, and the scheduler
+keeps the lane's picks at l and l + 3 modulo 8 free until it starts. An
+operation at the head of its queue therefore starts within 16 cycles. The
+background operations of a token lane are never in flight together, and only
+grants, which change nothing but the bucket, are ever forwarded into them.
+This lets the data stage form the restored rate and the alarm's shift from
+the memory word and leaves only the bucket for the compute stage.
+
+Pushes in list lane l read at counter values l and l + 4 modulo 8. The picks
+that the slot at l rules out, at l + 4, l + 7 and l + 2, are blocked by the
+refill anyway, so that slot is always free and a push waits at most eight
+cycles. The slot at l + 4 follows the rule above without a claim. Neither
+slot costs a grant at full rate. A push that started wherever the rule
+allowed would hold picks at l + 1 or l + 5, and each such push cost the block
+a grant and put its lane out of step with the others.
 
 Rate controller
 ---------------

@@ -343,7 +343,7 @@ module siljan_txs
 
     assign pick_here = pick_valid & (pick_port[1:0] == 2'(lane));
     assign lane_hold[lane] = token_hold | list_hold;
-    assign lane_wants_slot[lane] = token_wants_slot | push_request[lane];
+    assign lane_wants_slot[lane] = token_wants_slot;
 
     txs_token_lane #(
       .LANE (lane)
@@ -386,12 +386,15 @@ module siljan_txs
       .refresh_value (refresh_value[lane])
     );
 
-    txs_list_lane u_list (
+    txs_list_lane #(
+      .LANE (lane)
+    ) u_list (
       .clk (clk),
       .rst (rst),
       .scan_en (scan_en),
       .clearing (clearing),
       .clear_address (clear_address),
+      .sweep_phase_next (sweep_next[2:0]),
       .pick_here (pick_here),
       .pick_context (pick_port[9:2]),
       .grant_next_handle (grant_next_handle),

@@ -5,12 +5,15 @@
 // link to its descriptor bank before the list write.
 module txs_list_lane
   import txs_pkg::*;
-(
+#(
+  parameter int LANE = 0
+) (
   input  logic clk,
   input  logic rst,
   input  logic scan_en,
   input  logic clearing,
   input  logic [7:0] clear_address,
+  input  logic [2:0] sweep_phase_next,
   input  logic pick_here,
   input  logic [7:0] pick_context,
   input  logic [9:0] grant_next_handle,
@@ -58,11 +61,15 @@ module txs_list_lane
   list_word_t w_word;
   logic w_was_empty;
 
-  // A push may read only where no grant reads or writes, and it keeps the
-  // lane's pick two cycles later off its own write.
+  // Pushes read at lane phases 0 and 4, the slots that a lane at full grant
+  // rate leaves free. Phase 0 lies under the refill's blocked picks and is
+  // always free. Phase 4 is taken only where no grant reads or writes, and the
+  // push then keeps the lane's pick two cycles later off its own write.
+  logic [2:0] phase_next;
   logic start;
 
-  assign push_go = push_request & !pick_here & !c_valid;
+  assign phase_next = sweep_phase_next - 3'(LANE);
+  assign push_go = push_request & ((phase_next == 3'd0) | (phase_next == 3'd4)) & !pick_here & !c_valid;
   assign start = pick_here | push_go;
   assign hold = d_valid & d_push;
   assign push_in_flight = (r_valid & r_push) | (d_valid & d_push) | (c_valid & c_push);

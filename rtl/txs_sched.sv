@@ -165,8 +165,9 @@ module txs_sched
 
   // Lane busy for the next cycle. A pick keeps its lane busy for three cycles.
   // The refill of lane l reads at sweep phase l, so picks at phases l+2, l+4
-  // and l+7 would meet it in the memory; a waiting background op also keeps
-  // phases l and l+3 free, which leaves it the slot at phase l+4.
+  // and l+7 would meet it in the memory. A token lane op that has lost its
+  // slot at phase l+4 to a pick also keeps phases l and l+3 free, which
+  // leaves it the next one.
   logic [LANES-1:0] phase_block;
 
   always_comb begin

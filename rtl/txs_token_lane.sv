@@ -2,7 +2,9 @@
 // data (D), compute (C), write (W). Grants enter from the pick; the refill has
 // the sweep's fixed slot and events and context accesses share one background
 // slot per eight cycles, so background ops never overlap each other and only
-// grants, which change the bucket alone, are ever forwarded into them.
+// grants, which change the bucket alone, are ever forwarded into them. The
+// shared slot is free whenever the lane runs at full grant rate, and an op
+// that finds it taken has the scheduler keep the next one free.
 module txs_token_lane
   import txs_pkg::*;
 #(
@@ -89,6 +91,7 @@ module txs_token_lane
   logic context_go;
   logic event_go;
   logic start;
+  logic missed;
 
   assign phase_next = sweep_next[2:0] - 3'(LANE);
   assign refill_go = run_next & (phase_next == 3'd0);
@@ -99,8 +102,21 @@ module txs_token_lane
 
   assign event_take = event_go;
   assign context_start = context_go;
-  assign wants_slot = event_valid | context_request;
   assign hold = d_valid & (d_kind != KIND_GRANT);
+
+  // A waiting op that lost its slot to a pick claims the next one, so that no
+  // event or context access waits for ever behind an uneven pick pattern.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      missed <= 1'b0;
+    end else if (context_go | event_go) begin
+      missed <= 1'b0;
+    end else if (run_next & (phase_next == 3'd4) & (event_valid | context_request)) begin
+      missed <= 1'b1;
+    end
+  end
+
+  assign wants_slot = missed;
 
   // Memory port: the write of the op in W, else the read of the op in R
   logic mem_enable;
