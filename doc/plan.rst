@@ -49,7 +49,7 @@ Units
        ``gnt_ready`` path
    * - ``txs_enq``
      - enqueue ingress, its checks, the 1,024-bit handle-busy vector, the
-       payload post and the push request
+       payload post and the push register
    * - ``txs_ratectl``
      - the memory clear, the sweep counter and restore tick, event checks,
        the alarm fast path and one event queue of four entries per lane
@@ -432,11 +432,16 @@ Enqueue and the lists
 ---------------------
 
 ``txs_enq`` registers ``enq_data`` at the pin and holds it there while the
-exchange is checked, posted and pushed. In its first cycle the enqueue is
-dropped and counted in ``ENQ_DROPS`` if its handle is busy, its port is at or
-above ``NUM_PORTS`` or it has no bursts. ``enq_ready`` falls for one cycle
-after each transfer and rises again in the cycle after the push starts, so
-enqueues come at most every second cycle. A handle is busy from the cycle
+exchange is checked and posted. In its first cycle the enqueue is dropped and
+counted in ``ENQ_DROPS`` if its handle is busy, its port is at or above
+``NUM_PORTS`` or it has no bursts. The exchange then moves to a push register,
+where it waits for a push slot of its list lane, and the next exchange can be
+checked and posted meanwhile. ``enq_ready`` falls for one cycle after each
+transfer and rises again in the cycle after the exchange moves, so enqueues
+come at most every second cycle. A lane has a push slot every four cycles at
+full grant rate, and the exchange in the pin register moves in the cycle in
+which the one ahead of it starts its push, so the block accepts an enqueue at
+least every fourth cycle. A handle is busy from the cycle
 after its transfer until the cycle in which its last burst first shows on
 ``gnt_valid``. Several links can show a last burst in one cycle, so the
 vector has one clear port per link.
@@ -452,7 +457,7 @@ entry in its compute stage, one cycle before the list write. A plain write of
 the link would overwrite the old tail's payload, because the macros have no
 write mask.
 
-Each bank holds one full entry and two partial entries. A link for a handle
+Each bank holds one full entry and four partial entries. A link for a handle
 whose full entry is still held merges into that entry, and a new full entry
 drops any stale link left for its handle by the handle's previous exchange. A
 grant read has the memory whenever it wants it. In other cycles the bank
@@ -462,8 +467,13 @@ link from the entry. A grant read that displaces such a write makes the bank
 read again later. At P+3 the bank merges into the read data any entry that it
 still holds for the handle, the whole word from a full entry and the next
 fields from a partial one. ``txs_enq`` starts a push only if every bank has
-more free partial entries than there are pushes in flight before their
-compute stage, so a link can always be posted.
+more free partial entries than there are pushes in flight up to their
+compute stage, so a link can always be posted. The old tail's bank is not
+known before the list read, so each push in flight counts against every
+bank. With two entries, a link that had not drained yet held the next push
+back by a whole push slot, and the enqueue then waited longer than four
+cycles. With four, a bank without held links takes any three pushes in
+flight.
 
 Pushes and pops of one port meet only in the lane's pipeline, which orders
 them and forwards between them. The backlog bit of an empty port is set once

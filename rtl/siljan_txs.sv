@@ -288,7 +288,7 @@ module siljan_txs
 
   // Enqueue
   logic [LANES-1:0] full_free;
-  logic [1:0] partial_free [LANES];
+  logic [PARTIAL_BITS:0] partial_free [LANES];
   logic [LANES-1:0] push_in_flight;
   logic [LANES-1:0] push_go;
   logic [LANES-1:0] full_valid;

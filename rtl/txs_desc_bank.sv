@@ -1,5 +1,5 @@
 // Descriptor memory of one bank with its write buffer: one full entry (a new
-// exchange's payload) and two partial entries (an old tail's link). Grant reads
+// exchange's payload) and four partial entries (an old tail's link). Grant reads
 // always have the memory; in other cycles the buffer drains, a partial entry by
 // a read and a write in back-to-back free cycles. A grant read merges any entry
 // still pending for its handle.
@@ -17,7 +17,7 @@ module txs_desc_bank
   output logic full_free,
   input  logic link_valid,
   input  link_entry_t link_entry,
-  output logic [1:0] partial_free
+  output logic [PARTIAL_BITS:0] partial_free
 );
 
   // Write buffer
@@ -31,16 +31,24 @@ module txs_desc_bank
   // Drain order: a started read-modify-write, the full entry, then a new
   // read-modify-write
   logic rmw_read_done;
-  logic rmw_slot;
+  logic [PARTIAL_BITS-1:0] rmw_slot;
   logic write_partial;
   logic write_full;
   logic read_partial;
-  logic read_slot;
+  logic [PARTIAL_BITS-1:0] read_slot;
 
   assign write_partial = !read_valid & rmw_read_done & partial_held[rmw_slot];
   assign write_full = !read_valid & !write_partial & full_held;
   assign read_partial = !read_valid & !write_partial & !write_full & (|partial_held);
-  assign read_slot = !partial_held[0];
+
+  always_comb begin
+    read_slot = '0;
+    for (int slot = PARTIAL_SLOTS - 1; slot >= 0; slot--) begin
+      if (partial_held[slot]) begin
+        read_slot = PARTIAL_BITS'(slot);
+      end
+    end
+  end
 
   // Memory port
   logic mem_enable;
@@ -89,7 +97,7 @@ module txs_desc_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       rmw_read_done <= 1'b0;
-      rmw_slot <= 1'b0;
+      rmw_slot <= '0;
     end else begin
       rmw_read_done <= read_partial;
       rmw_slot <= read_slot;
@@ -169,9 +177,11 @@ module txs_desc_bank
 
   always_comb begin
     allocate = '0;
-    if (link_valid & !link_to_full) begin
-      allocate[0] = !partial_held[0];
-      allocate[1] = partial_held[0] & !partial_held[1];
+    for (int slot = PARTIAL_SLOTS - 1; slot >= 0; slot--) begin
+      if (!partial_held[slot]) begin
+        allocate = '0;
+        allocate[slot] = link_valid & !link_to_full;
+      end
     end
   end
 
@@ -188,13 +198,18 @@ module txs_desc_bank
           partial_entry[slot] <= link_entry;
         end else if (full_valid & (partial_entry[slot].handle == full_payload.handle)) begin
           partial_held[slot] <= 1'b0;
-        end else if (write_partial & (rmw_slot == 1'(slot))) begin
+        end else if (write_partial & (rmw_slot == PARTIAL_BITS'(slot))) begin
           partial_held[slot] <= 1'b0;
         end
       end
     end
   end
 
-  assign partial_free = 2'(!partial_held[0]) + 2'(!partial_held[1]);
+  always_comb begin
+    partial_free = '0;
+    for (int slot = 0; slot < PARTIAL_SLOTS; slot++) begin
+      partial_free = partial_free + (PARTIAL_BITS + 1)'(!partial_held[slot]);
+    end
+  end
 
 endmodule

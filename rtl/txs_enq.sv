@@ -1,8 +1,9 @@
-// Enqueue ingress. An exchange is held in the pin register while it is checked,
-// its payload is posted to its descriptor bank and its push waits for a slot
-// in its list lane; enq_ready rises again as soon as the push starts. The
-// handle-busy vector marks handles from acceptance to the first showing of
-// their last burst.
+// Enqueue ingress. An exchange is held in the pin register while it is checked
+// and its payload is posted to its descriptor bank, and then moves to the push
+// register, where it waits for a slot in its list lane. enq_ready rises again
+// as soon as the pin register is free, so one exchange can be checked while
+// the one before waits for its push. The handle-busy vector marks handles from
+// acceptance to the first showing of their last burst.
 module txs_enq
   import txs_pkg::*;
 #(
@@ -17,7 +18,7 @@ module txs_enq
   input  logic [LINKS-1:0] free_valid,
   input  logic [9:0] free_handle [LINKS],
   input  logic [LANES-1:0] full_free,
-  input  logic [1:0] partial_free [LANES],
+  input  logic [PARTIAL_BITS:0] partial_free [LANES],
   input  logic [LANES-1:0] push_in_flight,
   input  logic [LANES-1:0] push_go,
   output logic [LANES-1:0] full_valid,
@@ -46,17 +47,32 @@ module txs_enq
   assign drop = fresh & (handle_busy[exchange.handle] | ({1'b0, exchange.port} >= 11'(NUM_PORTS)) | (exchange.bursts == 8'd0));
   assign accepted = held & !drop;
 
-  // Payload post and push
+  // Payload post and the move to the push register
   logic [1:0] bank;
-  logic [1:0] lane;
   logic post;
-  logic [2:0] links_in_flight;
-  logic links_fit;
+  logic move;
   logic leave;
+  logic push_held;
+  logic [1:0] push_lane;
+  logic push_leaves;
 
   assign bank = exchange.handle[1:0];
-  assign lane = exchange.port[1:0];
   assign post = accepted & !posted & full_free[bank];
+  assign move = accepted & (posted | post) & (!push_held | push_leaves);
+  assign leave = drop | move;
+
+  always_comb begin
+    for (int index = 0; index < LANES; index++) begin
+      full_valid[index] = post & (bank == 2'(index));
+    end
+  end
+
+  assign full_payload = exchange;
+
+  // Push register
+  logic [2:0] links_in_flight;
+  logic links_fit;
+
   assign links_in_flight = 3'(push_in_flight[0]) + 3'(push_in_flight[1]) + 3'(push_in_flight[2]) + 3'(push_in_flight[3]);
 
   // Every push in flight may still post a link to any bank
@@ -69,16 +85,29 @@ module txs_enq
 
   always_comb begin
     for (int index = 0; index < LANES; index++) begin
-      full_valid[index] = post & (bank == 2'(index));
-      push_request[index] = accepted & (posted | post) & links_fit & (lane == 2'(index));
+      push_request[index] = push_held & links_fit & (push_lane == 2'(index));
     end
   end
 
-  assign full_payload = exchange;
-  assign push_context = exchange.port[9:2];
-  assign push_handle = exchange.handle;
-  assign push_bursts = exchange.bursts;
-  assign leave = drop | (|(push_go & push_request));
+  assign push_leaves = |(push_go & push_request);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      push_held <= 1'b0;
+      push_lane <= '0;
+      push_context <= '0;
+      push_handle <= '0;
+      push_bursts <= '0;
+    end else begin
+      push_held <= move | (push_held & !push_leaves);
+      if (move) begin
+        push_lane <= exchange.port[1:0];
+        push_context <= exchange.port[9:2];
+        push_handle <= exchange.handle;
+        push_bursts <= exchange.bursts;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -11,7 +11,8 @@ package txs_pkg;
   localparam int OUT_DEPTH = 8;
   localparam int FIFO_DEPTH = OUT_DEPTH - 1;
   localparam int EVENT_DEPTH = 4;
-  localparam int PARTIAL_SLOTS = 2;
+  localparam int PARTIAL_SLOTS = 4;
+  localparam int PARTIAL_BITS = 2;
   localparam int CLEAR_WORDS = 256;
 
   // Enqueue payload, as enq_data and descriptor bits 95:0
