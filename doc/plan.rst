@@ -28,7 +28,7 @@ Units
    * - Unit
      - Job
    * - ``txs_sched``
-     - the pick of one port per cycle, a round robin over link, lane, group
+     - the pick of one port per cycle, a round robin over lane, link, group
        and port
    * - ``txs_elig``
      - the eligibility vector (bucket positive, no alarm drain pending) and
@@ -265,38 +265,48 @@ A port may be picked when its eligibility and backlog bits are set, its
 group's link is enabled, has credit and buffer room, and its lane is free. The
 pick is a round robin at four levels, in this order:
 
-1. Link: among the links with credit, room and at least one pickable port.
-2. Lane: among the free lanes that hold such a port of the chosen link, with
-   one lane pointer for each link.
-3. Group: among that link's groups that hold such a port in the chosen lane,
-   with one group pointer for each (link, lane) pair.
+1. Lane: among the free lanes that hold a pickable port on a link with credit
+   and room, with one lane pointer.
+2. Link: among the links with credit, room and a pickable port in the chosen
+   lane, with one link pointer for each lane.
+3. Group: among the chosen link's groups that hold such a port in the chosen
+   lane, with one group pointer for each (link, lane) pair.
 4. Port: among the 16 ports of the chosen group in the chosen lane, with one
    port pointer for each (lane, group) pair.
 
 A pointer moves only on a pick that it decided, to the position after the one
-picked. Choosing the link first and keeping the lane and group pointers per
-link means that credit on one link never changes the order among the ports of
-another. With shared pointers, a link without credit would mask groups at the
-moment their turn came, and those groups could starve.
+picked. Keeping the link pointers per lane and the group pointers per (link,
+lane) pair means that credit on one link never changes the order among the
+ports of another. With shared pointers, a link without credit would mask
+groups at the moment their turn came, and those groups could starve.
+
+The lane comes first because at full grant rate the lanes are picked in a
+fixed turn, 0, 1, 2, 3, and only one lane is free in each cycle. A single link
+pointer ahead of the lane choice would turn in step with the lanes. Take links
+0 and 2 in lanes 0 and 2, links 1 and 3 in lanes 1 and 3, and one more port of
+link 3 in lane 0. The pointer soon settles so that every turn of lane 0 finds
+it at link 0 or 2, and that port is never picked again. With a link pointer
+for each lane, the turns of lane 0 go to links 0, 2 and 3 in turn.
 
 The requests are the eligibility and backlog vectors ANDed. For every lane
 and group, the 16 requests of the group in that lane are picked by the
 (lane, group) port pointer, all 64 picks in parallel. For every link and
 lane, the groups of that link (from ``GROUP_LINK``) with requests in that
 lane are picked by the (link, lane) group pointer, 16 picks in parallel. Each
-link then picks a free lane by its own lane pointer, and the link pointer
-picks among the links that pass the link mask and have a free lane with
-requests. A final select takes the lane, group and port of the chosen link.
+lane then picks a link that passes the link mask by its own link pointer and
+takes that link's group pick and the group's port pick, all four lanes in
+parallel. The lane pointer picks among the free lanes with requests, and a
+final select by the chosen lane gives the port and its link.
 
 The lane-busy mask and the link mask are registered and act per lane and per
 link, never per port bit, which keeps their fan-out out of the pick.
 ``txs_credit`` gives each link's mask twice, as if the current pick went to
 that link and as if it did not, so the scheduler only selects one of the two
-bits. The pointer enables are decoded per link from that link's own lane and
-group picks, so that no enable waits for the last select. A lane's group and
-port pointers are not used again until the lane is free, but the vectors that
-feed them change at the end of P+3, so the whole pick still closes in one
-cycle from registered state to the registered pick.
+bits. The pointer enables are decoded per lane from that lane's own link,
+group and port picks, so that no enable waits for the last select. A lane's
+pointers are not used again until the lane is free, but the vectors that feed
+them change at the end of P+3, so the whole pick still closes in one cycle
+from registered state to the registered pick.
 
 Memory slots and the refill sweep
 ---------------------------------

@@ -1,8 +1,9 @@
-// Picks one remote port per cycle by a four-level round robin: link, then that
-// link's lane, then that (link, lane) pair's group, then that (lane, group)
-// pair's port. The port and group picks of every lane and link are computed in
-// parallel from the request vector, and the busy and link masks act per lane and
-// per link, so the loop from the pointers back to themselves ends in a select.
+// Picks one remote port per cycle by a four-level round robin: a free lane,
+// then that lane's link, then that (link, lane) pair's group, then that (lane,
+// group) pair's port. Each lane forms its own link, group and port choice in
+// parallel from the request vector, and the busy and link masks act per lane
+// and per link, so the loop from the pointers back to themselves ends in one
+// select by the chosen lane.
 module txs_sched
   import txs_pkg::*;
 (
@@ -23,8 +24,8 @@ module txs_sched
 );
 
   // Loop state
-  logic [1:0] link_pointer;
-  logic [1:0] lane_pointer [LINKS];
+  logic [1:0] lane_pointer;
+  logic [1:0] link_pointer [LANES];
   logic [3:0] group_pointer [LINKS][LANES];
   logic [3:0] port_pointer [LANES][GROUPS];
   logic [LANES-1:0] lane_busy;
@@ -49,79 +50,73 @@ module txs_sched
     end
   end
 
-  // Group and lane picks per link
+  // Group picks per (link, lane), and each lane's link, group and port
   logic [GROUPS-1:0] group_request [LINKS][LANES];
   logic [3:0] group_pick [LINKS][LANES];
-  logic [LANES-1:0] lane_request [LINKS];
-  logic [1:0] lane_pick [LINKS];
-  logic [LINKS-1:0] link_request;
+  logic [LINKS-1:0] link_request [LANES];
+  logic [1:0] lane_link [LANES];
+  logic [3:0] lane_group [LANES];
+  logic [3:0] lane_index [LANES];
+  logic [LANES-1:0] lane_request;
 
   always_comb begin
-    for (int link = 0; link < LINKS; link++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int link = 0; link < LINKS; link++) begin
         for (int group = 0; group < GROUPS; group++) begin
           group_request[link][lane][group] = has_group[lane][group] & (group_link[2 * group +: 2] == 2'(link));
         end
         group_pick[link][lane] = round_robin16(group_request[link][lane], group_pointer[link][lane]);
-        lane_request[link][lane] = (|group_request[link][lane]) & !lane_busy[lane];
+        link_request[lane][link] = link_ok[link] & (|group_request[link][lane]);
       end
-      lane_pick[link] = round_robin4(lane_request[link], lane_pointer[link]);
-      link_request[link] = link_ok[link] & (|lane_request[link]);
+      lane_link[lane] = round_robin4(link_request[lane], link_pointer[lane]);
+      lane_group[lane] = group_pick[lane_link[lane]][lane];
+      lane_index[lane] = port_pick[lane][lane_group[lane]];
+      lane_request[lane] = (|link_request[lane]) & !lane_busy[lane];
     end
   end
 
   // Final select
-  logic [1:0] chosen_link;
   logic [1:0] chosen_lane;
-  logic [3:0] chosen_group;
-  logic [3:0] chosen_index;
 
-  assign chosen_link = round_robin4(link_request, link_pointer);
-  assign chosen_lane = lane_pick[chosen_link];
-  assign chosen_group = group_pick[chosen_link][chosen_lane];
-  assign chosen_index = port_pick[chosen_lane][chosen_group];
+  assign chosen_lane = round_robin4(lane_request, lane_pointer);
 
-  assign pick_valid = run & (|link_request);
-  assign pick_port = {chosen_group, chosen_index, chosen_lane};
-  assign pick_link = chosen_link;
+  assign pick_valid = run & (|lane_request);
+  assign pick_port = {lane_group[chosen_lane], lane_index[chosen_lane], chosen_lane};
+  assign pick_link = lane_link[chosen_lane];
 
-  // Pointer enables, decoded per link so that no enable waits for the last mux
-  logic [LINKS-1:0] link_taken;
+  // Pointer enables, decoded per lane so that no enable waits for the last mux
+  logic [LANES-1:0] lane_taken;
   logic group_step [LINKS][LANES];
   logic port_step [LANES][GROUPS];
-  logic [LANES-1:0] lane_taken;
+  logic [LINKS-1:0] link_taken;
 
   always_comb begin
-    for (int link = 0; link < LINKS; link++) begin
-      link_taken[link] = pick_valid & (chosen_link == 2'(link));
-      for (int lane = 0; lane < LANES; lane++) begin
-        group_step[link][lane] = link_taken[link] & (lane_pick[link] == 2'(lane));
-      end
-    end
+    link_taken = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_taken[lane] = pick_valid & (chosen_lane == 2'(lane));
+      for (int link = 0; link < LINKS; link++) begin
+        group_step[link][lane] = lane_taken[lane] & (lane_link[lane] == 2'(link));
+        link_taken[link] = link_taken[link] | group_step[link][lane];
+      end
       for (int group = 0; group < GROUPS; group++) begin
-        port_step[lane][group] = 1'b0;
-        for (int link = 0; link < LINKS; link++) begin
-          port_step[lane][group] = port_step[lane][group] | (group_step[link][lane] & (group_pick[link][lane] == 4'(group)));
-        end
+        port_step[lane][group] = lane_taken[lane] & (lane_group[lane] == 4'(group));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      link_pointer <= '0;
-      for (int link = 0; link < LINKS; link++) begin
-        lane_pointer[link] <= '0;
+      lane_pointer <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        link_pointer[lane] <= '0;
       end
     end else begin
       if (pick_valid) begin
-        link_pointer <= chosen_link + 2'd1;
+        lane_pointer <= chosen_lane + 2'd1;
       end
-      for (int link = 0; link < LINKS; link++) begin
-        if (link_taken[link]) begin
-          lane_pointer[link] <= lane_pick[link] + 2'd1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_taken[lane]) begin
+          link_pointer[lane] <= lane_link[lane] + 2'd1;
         end
       end
     end
