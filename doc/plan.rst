@@ -10,7 +10,7 @@ alarm and hold it on a warning, and a programmable restore tick raises it
 again. The four link MACs return buffer-to-buffer credit, and a link without
 credit is not picked.
 
-The block is one flat level, ``siljan_txs``, of about 50,000 cells and twelve
+The block is one flat level, ``siljan_txs``, of about 55,000 cells and twelve
 single-port SRAM macros in ASAP7. We sign it off at 820 MHz as the base
 revision and bring it to 850 MHz by a timing ECO on the routed base. The
 Siljan-TXS interface specifies everything that is seen at the ports and
@@ -636,8 +636,8 @@ crossings are the bridge and the reset state, both through ``txs_sync``.
 
 The block has full scan with eight chains. The ``pclk`` flops form one chain
 and the ``clk`` flops are balanced over the other seven, so no chain crosses a
-clock. With the trial synthesis's 8,700 registers, a ``clk`` chain holds
-about 1,200 flops and shifts in about 12 us. ``scan_mode`` bypasses both reset
+clock. With the 9,200 registers of synthesis, a ``clk`` chain holds about
+1,300 flops and shifts in about 13 us. ``scan_mode`` bypasses both reset
 synchronizers, so the tester drives the resets directly, and ``scan_en`` is
 the shift enable of every scan flop and the test enable of every clock gate.
 The macros are not in the chains.
@@ -651,9 +651,9 @@ test enable on ``scan_en``) on a register bank with a shared enable.
    * - Bank
      - Gates
      - Enable
-   * - token and list lane pipeline registers
+   * - token and list lane data, compute and write stage registers
      - 8
-     - an operation starting or in any stage
+     - an operation in the read, data, compute or write stage
    * - output buffer FIFO entries
      - 28
      - a write into the entry
@@ -818,10 +818,11 @@ of 54% counts the scan-inserted standard cells and the macros over the core.
 With 5,000 to 8,000 um2 of cells the core is then (9,831 + cells) / 0.54, from
 about 27,500 to 33,000 um2, or 210 x 131 um to 230 x 144 um. The standard
 cells then fill only 28% to 35% of the area outside the macros, which leaves
-room for the pin channels and for repair. A trial synthesis at the slow
-corner, RVT only, at 1,176 ps gave about 51,000 cells and 8,700 registers, of
-which the three 1,024-bit vectors and the output buffers make up about 5,100.
-Its cell area sets the number. The outline is fixed at RTL freeze and its
+room for the pin channels and for repair. Synthesis at the slow corner, with
+LVT and RVT cells, at 1,176 ps gives about 55,000 cells, 9,200 registers and
+7,100 um2 of standard cells before scan insertion. The three 1,024-bit vectors
+and the output buffers make up about 5,100 of the registers. Its cell area
+sets the number. The outline is fixed at RTL freeze and its
 figure is entered here then.
 
 Every macro has its pins on one vertical edge, on M4, and blocks M1 to M4
