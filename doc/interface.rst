@@ -210,22 +210,25 @@ four lanes and ``gnt_ready`` high, the block grants one burst in every cycle.
 
 The pick is a round robin at four levels, in this order.
 
-1. Link. Round robin over the links that have credit, buffer room and at
-   least one port that may be picked.
-2. Lane. For the chosen link, round robin over the free lanes that hold such
-   a port. Each link has its own lane pointer.
-3. Group. For the chosen link and lane, round robin over the groups of that
+1. Lane. Round robin over the free lanes that hold a port that may be
+   picked.
+2. Link. For the chosen lane, round robin over the links that have credit,
+   buffer room and such a port in that lane. Each lane has its own link
+   pointer.
+3. Group. For the chosen lane and link, round robin over the groups of that
    link that hold such a port in that lane. Each (link, lane) pair has its own
    group pointer.
 4. Port. Round robin over the 16 ports of the chosen group in the chosen
    lane. Each (lane, group) pair has its own port pointer.
 
 A pointer moves only on a pick that it decided, to the position after the
-one picked. The picks of one (link, lane) pair therefore visit its groups in
-turn, and the ports of a group in turn. A port that stays eligible and
-backlogged, on a link that keeps credit, is picked within 256 picks of its
-(link, lane) pair. Credit on one link never changes the order among the ports
-of another.
+one picked. The picks of one lane therefore visit its links in turn, and the
+picks of one (link, lane) pair visit its groups in turn and the ports of a
+group in turn. A port that stays eligible and backlogged, on a link that
+keeps credit, is picked within 256 picks of its (link, lane) pair, and a
+link that keeps such a port in a lane gets at least one in four of that
+lane's picks. Credit on one link never changes the order among the ports of
+another.
 
 Token buckets and refill
 ------------------------
