@@ -2,7 +2,7 @@
 module siljan_txs
   import txs_pkg::*;
 #(
-  parameter int NUM_PORTS = 1024
+  parameter int NUM_PORTS = 896
 ) (
   input  logic clk,
   input  logic pclk,
