@@ -208,5 +208,20 @@ image: $(RESULTS)/6_final.gds
 
 include tools/eqcheck.mk
 
+# The test command of continuous integration: the function checks of sign-off on the RTL and
+# bench, the flow through placement with its stop checks, equivalence of the placed netlist
+# with the RTL, sign-off's early checks on the placed design, and the own layout checks.
+SIGNOFF_CONFIG := signoff/siljan_txs.toml
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: test test-function test-early
+test: test-function place equiv test-early checks test-checks
+
+test-function:
+	signoff run -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/test_function $(SIGNOFF_CONFIG)
+
+test-early: $(CHECKS)/place.ok
+	signoff run -j $(NUM_CORES) --early $(CHECKS)/siljan_txs.placed.def --out build/signoff/test_early $(SIGNOFF_CONFIG)
+
 clean:
 	rm -rf $(BUILD)
