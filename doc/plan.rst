@@ -10,14 +10,15 @@ alarm and hold it on a warning, and a programmable restore tick raises it
 again. The four link MACs return buffer-to-buffer credit, and a link without
 credit is not picked.
 
-The block is one flat level, ``siljan_txs``, of about 55,000 cells and twelve
+The block is one flat level, ``siljan_txs``, of about 50,000 cells and twelve
 single-port SRAM macros in ASAP7. We sign it off at 820 MHz as the base
 revision and bring it to 850 MHz by a timing ECO on the routed base. The
 Siljan-TXS interface specifies everything that is seen at the ports and
 registers. This plan describes how the block is built, placed and clocked, and
 derives its main sizes and margins. The number of remote ports is the
-parameter ``NUM_PORTS`` (a multiple of 64 from 640 to 1,024, planned at 1,024),
-and the memory shapes do not change with it.
+parameter ``NUM_PORTS`` (a multiple of 64 from 640 to 1,024). It was planned
+at 1,024, and the trial synthesis set it to 896, the value that comes nearest
+the planned 50,000 cells. The memory shapes do not change with it.
 
 Units
 -----
@@ -819,11 +820,12 @@ With 5,000 to 8,000 um2 of cells the core is then (9,831 + cells) / 0.54, from
 about 27,500 to 33,000 um2, or 210 x 131 um to 230 x 144 um. The standard
 cells then fill only 28% to 35% of the area outside the macros, which leaves
 room for the pin channels and for repair. Synthesis at the slow corner, with
-LVT and RVT cells, at 1,176 ps gives about 55,000 cells, 9,200 registers and
-7,100 um2 of standard cells before scan insertion. The three 1,024-bit vectors
-and the output buffers make up about 5,100 of the registers. Its cell area
-sets the number. The outline is fixed at RTL freeze and its
-figure is entered here then.
+LVT and RVT cells, gives 55,346 logic cells and 9,192 registers at 1,024
+ports, and 50,008 logic cells and 8,896 registers at 896 ports, which is the
+built size. The three vectors and the output buffers make up about 5,000 of
+the registers. With the placed cell area of about 7,600 um2 the core comes
+out at about 225 x 141 um. The outline is fixed at RTL freeze and its figure
+is entered here then.
 
 Every macro has its pins on one vertical edge, on M4, and blocks M1 to M4
 over its whole area. Each pin edge faces its logic across a channel of at
