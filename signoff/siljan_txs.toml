@@ -90,57 +90,78 @@ reason = "scan flops are swapped in after synthesis and the chains are stitched 
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 22.000, 25.000],
-  ["M9", 30.000, 25.000],
-  ["M9", 70.000, 25.000],
-  ["M9", 78.000, 25.000],
-  ["M9", 118.000, 25.000],
-  ["M9", 126.000, 25.000],
-  ["M9", 174.000, 25.000],
-  ["M9", 182.000, 25.000],
-  ["M9", 22.000, 75.000],
-  ["M9", 30.000, 75.000],
-  ["M9", 70.000, 75.000],
-  ["M9", 78.000, 75.000],
-  ["M9", 118.000, 75.000],
-  ["M9", 126.000, 75.000],
-  ["M9", 174.000, 75.000],
-  ["M9", 182.000, 75.000],
-  ["M9", 22.000, 125.000],
-  ["M9", 30.000, 125.000],
-  ["M9", 70.000, 125.000],
-  ["M9", 78.000, 125.000],
-  ["M9", 118.000, 125.000],
-  ["M9", 126.000, 125.000],
-  ["M9", 174.000, 125.000],
-  ["M9", 182.000, 125.000],
+  ["M9", 17.000, 25.000],
+  ["M9", 23.000, 25.000],
+  ["M9", 29.000, 25.000],
+  ["M9", 71.000, 25.000],
+  ["M9", 77.000, 25.000],
+  ["M9", 83.000, 25.000],
+  ["M9", 119.000, 25.000],
+  ["M9", 125.000, 25.000],
+  ["M9", 131.000, 25.000],
+  ["M9", 167.000, 25.000],
+  ["M9", 173.000, 25.000],
+  ["M9", 179.000, 25.000],
+  ["M9", 17.000, 75.000],
+  ["M9", 23.000, 75.000],
+  ["M9", 29.000, 75.000],
+  ["M9", 71.000, 75.000],
+  ["M9", 77.000, 75.000],
+  ["M9", 83.000, 75.000],
+  ["M9", 119.000, 75.000],
+  ["M9", 125.000, 75.000],
+  ["M9", 131.000, 75.000],
+  ["M9", 167.000, 75.000],
+  ["M9", 173.000, 75.000],
+  ["M9", 179.000, 75.000],
+  ["M9", 17.000, 125.000],
+  ["M9", 23.000, 125.000],
+  ["M9", 29.000, 125.000],
+  ["M9", 71.000, 125.000],
+  ["M9", 77.000, 125.000],
+  ["M9", 83.000, 125.000],
+  ["M9", 119.000, 125.000],
+  ["M9", 125.000, 125.000],
+  ["M9", 131.000, 125.000],
+  ["M9", 167.000, 125.000],
+  ["M9", 173.000, 125.000],
+  ["M9", 179.000, 125.000],
 ]
 sources.VSS = [
-  ["M9", 42.000, 25.000],
+  ["M9", 44.000, 25.000],
   ["M9", 50.000, 25.000],
-  ["M9", 58.000, 25.000],
+  ["M9", 56.000, 25.000],
+  ["M9", 92.000, 25.000],
   ["M9", 98.000, 25.000],
-  ["M9", 106.000, 25.000],
+  ["M9", 104.000, 25.000],
   ["M9", 146.000, 25.000],
-  ["M9", 154.000, 25.000],
+  ["M9", 152.000, 25.000],
+  ["M9", 158.000, 25.000],
   ["M9", 194.000, 25.000],
-  ["M9", 202.000, 25.000],
-  ["M9", 42.000, 75.000],
+  ["M9", 200.000, 25.000],
+  ["M9", 206.000, 25.000],
+  ["M9", 44.000, 75.000],
   ["M9", 50.000, 75.000],
-  ["M9", 58.000, 75.000],
+  ["M9", 56.000, 75.000],
+  ["M9", 92.000, 75.000],
   ["M9", 98.000, 75.000],
-  ["M9", 106.000, 75.000],
+  ["M9", 104.000, 75.000],
   ["M9", 146.000, 75.000],
-  ["M9", 154.000, 75.000],
+  ["M9", 152.000, 75.000],
+  ["M9", 158.000, 75.000],
   ["M9", 194.000, 75.000],
-  ["M9", 202.000, 75.000],
-  ["M9", 42.000, 125.000],
+  ["M9", 200.000, 75.000],
+  ["M9", 206.000, 75.000],
+  ["M9", 44.000, 125.000],
   ["M9", 50.000, 125.000],
-  ["M9", 58.000, 125.000],
+  ["M9", 56.000, 125.000],
+  ["M9", 92.000, 125.000],
   ["M9", 98.000, 125.000],
-  ["M9", 106.000, 125.000],
+  ["M9", 104.000, 125.000],
   ["M9", 146.000, 125.000],
-  ["M9", 154.000, 125.000],
+  ["M9", 152.000, 125.000],
+  ["M9", 158.000, 125.000],
   ["M9", 194.000, 125.000],
-  ["M9", 202.000, 125.000],
+  ["M9", 200.000, 125.000],
+  ["M9", 206.000, 125.000],
 ]
