@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run below went through ``make place`` at the slow corner (SS, 0.63 V, 100 C) and the
-fast corner (FF), on placed wires estimated from the placement, before the clock tree. The
-flow repairs at 1176.5 ps (850 MHz). WNS and TNS are read with the sign-off constraints at
-1219.5 ps, over all path groups of ``func``. Hold is read at FF with ideal clocks, so it is not
-yet a figure to close. Nothing was routed, so there is no overflow or DRC count yet.
+Runs 1 to 4 went through ``make place`` at the slow corner (SS, 0.63 V, 100 C) and the fast
+corner (FF), on wires estimated from the placement, before the clock tree. From run 5 on, the
+flow goes through the clock tree, global and detailed routing, fill and the GDS merge, and the
+figures are sign-off's, from its own extraction. The flow repairs at 1176.5 ps (850 MHz). WNS
+and TNS are read with the sign-off constraints at 1219.5 ps over all path groups of ``func``
+at SS, hold at FF. Overflow is the global router's, against the full track capacity, and DRC
+is the detailed router's count and sign-off's ``drc`` check.
 
 .. list-table::
    :header-rows: 1
@@ -60,3 +62,33 @@ yet a figure to close. Nothing was routed, so there is no overflow or DRC count 
      - not run
      - 7,819 cells, 31,950 core
      - ``first_rtl_placement.rst``
+   * - 5
+     - RTL, 51,868 cells
+     - GDS, whole sign-off
+     - +77.3
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 8,095 cells, 31,950 core
+     - ``clock_tree.rst``, ``routed_signoff.rst``
+   * - 6
+     - RTL, 54,666 cells
+     - GDS, whole sign-off
+     - +95.8
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 8,501 cells, 32,425 core
+     - ``routed_signoff.rst``
+   * - 7
+     - RTL at 896 ports, 50,128 cells
+     - GDS, whole sign-off
+     - +90.1
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 8,005 cells, 31,783 core
+     - ``routed_signoff.rst``
