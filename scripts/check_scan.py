@@ -8,7 +8,7 @@ CHAINS = 8
 PCLK_CHAIN = 0
 BALANCE = 0.01
 PASS_THROUGH = ("BUF", "HB")
-INVERTING = ("INV",)
+INVERTING = ("INV", "CKINV")
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
@@ -64,7 +64,7 @@ def clock_port(net):
             port = pin
         elif pin == "GCLK" and master.startswith("ICG"):
             port = clock_port(pin_net.get((inst, "CLK")))
-        elif pin == "Y" and master.startswith(PASS_THROUGH + INVERTING + ("CKINV",)):
+        elif pin == "Y" and master.startswith(PASS_THROUGH + INVERTING):
             port = clock_port(pin_net.get((inst, "A")))
     clock_of_net[net] = port
     return port
