@@ -44,7 +44,8 @@
       "+test=core_reset +seed=8",
       "+test=apb_reset +seed=9",
       "+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=mixed +seed=11"
+      "+test=mixed +seed=11",
+      "+test=ports +seed=12"
     ]
   },
   "spec": "doc/interface.rst",
