@@ -7,9 +7,9 @@ works concrete cases through the plan step by step and recomputes its budgets.
 Only faults that a failing case shows are kept. Each fault below was checked
 against the plan, and the plan now carries the fix. A high fault breaks a
 target or loses data, and a medium one misses a target in a corner case or
-leaves a budget without margin. The last column names the test or run that
-covers the case. Test names are the planned ones until the testbench has
-them.
+leaves a budget without margin. The last column names the bench run that
+covers the case (Siljan-TXS verification, section Runs), or the flow step
+where the case is a layout matter.
 
 .. list-table:: review of the first plan
    :header-rows: 1
@@ -27,11 +27,11 @@ them.
        starves. One group pointer starves a lane in the same way.
      - high
      - A port pointer for each (lane, group) pair, and a free lane chosen
-       before the group. Case 1 of the second review puts the link above
-       both.
-     - ``sched_fairness``, with that pattern and with crowded lanes, and an
-       assertion that every eligible, backlogged port is granted within a
-       bound of picks.
+       before the group. Case 1 of the second review puts a link pointer
+       for each lane between the two.
+     - ``fairness``, with that pattern and with crowded lanes, and the check
+       that every eligible, backlogged port is picked within 256 picks of its
+       (link, lane) pair, which the workload also makes.
    * - R2
      - With ``gnt_ready`` registered at the pin, a grant taken at one edge is
        known a cycle late. It shows twice, or the link runs at half rate, and
@@ -40,9 +40,9 @@ them.
      - high
      - ``gnt_ready`` drives the output register's load enable and the
        buffer's read pointer directly, and the buffer covers the whole loop.
-     - ``grant_full_rate``, all eligible ports on one link with
-       ``gnt_ready`` high (one grant per cycle, no duplicate), and a run with
-       random ``gnt_ready``.
+     - ``one_link``, all eligible ports on one link with ``gnt_ready`` high
+       (one grant per cycle, no duplicate), then random ``gnt_ready``, which
+       ``mixed`` also uses on every link.
    * - R3
      - An alarm at cycle 1 clears the bit at 3. The grant picked at 0 writes
        its outcome (tokens still positive) at 4 and sets the bit again, so
@@ -50,8 +50,8 @@ them.
      - medium
      - A grant's outcome only clears, and no source sets the bit of a port
        whose alarm drain is pending.
-     - ``alarm_around_grant``, an alarm in each cycle around a grant of the
-       same port, with ``bench_alarm_clear_cycles``.
+     - ``alarm``, an alarm in each cycle around a grant of the same port,
+       with ``alarm_clear_cycles``.
    * - R4
      - The old tail's link was posted as a plain write. Without a write mask
        it zeroes the tail's payload, and its remaining bursts go out with zero
@@ -59,9 +59,9 @@ them.
      - medium
      - The link is posted as a partial entry that the bank merges by
        read-modify-write, and grant reads merge pending entries.
-     - ``push_behind_granted``, pushes behind a multi-burst exchange while it
-       is granted, with bank contention, and the scoreboard checks every
-       burst's bytes and frames.
+     - ``push``, pushes behind a multi-burst exchange while it is granted,
+       with bank contention, and the scoreboard checks every burst's bytes
+       and frames.
    * - R5
      - The macro rows did not fit. Eight lane macros with their channels need
        180 um along the north and the descriptor row 107 um, against a core
@@ -78,8 +78,8 @@ them.
      - high
      - An access budget per exchange. Grant reads always come first at the
        banks, and the enqueue rate falls instead, shown by ``enq_ready``.
-     - ``enq_single_burst``, a queued backlog of single-burst exchanges at
-       full grant rate, and a mixed run that records the enqueue rate.
+     - ``workload``, a queued backlog of single-burst exchanges at full grant
+       rate, then mixed traffic that records the enqueue rate.
    * - R7
      - With the refill paced by free slots, a lane idle in one sweep finishes
        it at cycle 1,023 and a lane busy in the next at 4,095, so one context
@@ -87,8 +87,9 @@ them.
      - high
      - The refill of each context has a fixed slot from the cycle counter and
        is served first in it.
-     - ``refill_interval``, the longest refill interval under full grant and
-       event load, with ``bench_refill_interval_cycles``.
+     - ``workload``, the longest refill interval under full grant and event
+       load, with ``refill_interval_cycles``, and ``refill``, a lane idle in
+       one sweep and busy in the next.
    * - R8
      - The descriptor row draws 3.6 W/mm2, about 2.9% of static drop before
        the macro grid and lower layers, against a 3% limit.
@@ -103,8 +104,8 @@ them.
        at P+4.
      - medium
      - The outcome is computed and registered by the end of P+3.
-     - ``token_below_burst``, a port with tokens below one burst, alone in
-       its lane, gets exactly one grant until its next refill.
+     - ``refill``, a port with tokens below one burst, alone in its lane,
+       gets exactly one grant until its next refill.
    * - R10
      - A link whose login credit (8) is below its largest burst (16 frames)
        is masked for good. Its handles never complete and in the end starve
@@ -112,15 +113,17 @@ them.
      - high
      - A signed link counter. A link has credit while the counter, less its
        grants in flight, is above zero, and a burst may overdraw it.
-     - ``low_login_credit``, a low login credit with large bursts, and credit
-       exhaustion and return in mid-traffic.
+     - ``credit``, a low login credit with large bursts, and credit
+       exhaustion and return in mid-traffic. ``mixed`` runs small login
+       credits with a slow MAC.
    * - R11
      - A clock-gated bank (a full, stalled output buffer) gets no edge during
        a synchronous reset, so stale grants show again after the reset.
      - high
      - Every clock gate's enable includes its domain's synchronized reset.
-     - ``reset_gated_banks``, a reset with every gated bank idle or stalled,
-       and the four-state reset simulation with no unknown control output.
+     - ``core_reset``, a reset with a stalled, full output buffer and an idle
+       link, and the four-state reset simulation with no unknown control
+       output.
    * - R12
      - The memory clear shared the background slots and could not finish in
        256 cycles, while ``enq_ready`` rose at 256. An enqueue then linked
@@ -129,25 +132,27 @@ them.
      - high
      - The clear owns both memories in every cycle, and all work waits for
        clear done.
-     - ``core_reset_mid_traffic``, a core reset alone in mid-traffic from
-       random memory contents, with an enqueue and an event in the first
-       cycle after the clear.
+     - ``core_reset``, a core reset in mid-traffic with an enqueue and an
+       event in the first cycle after the clear, and ``random_start``, both
+       resets from random memory contents.
    * - R13
      - An APB context write just after a core reset lands before the clear
        reaches its word and is erased, and a read returns data from before
        the reset.
      - medium
      - Context accesses wait for clear done, which a status bit shows.
-     - ``apb_after_reset``, a context write and read in the first cycle after
-       each reset.
+     - ``core_reset``, a context write and read in the first cycle after
+       each reset, and ``apb_reset``, both resets swept over one access.
    * - R14
      - With the link fixed by p[7:6], a link gets at most 256 contexts, and
        links 2 and 3 only 128 at 640 ports, though the shaper serves all
        remote ports for four links.
      - medium
      - A 2-bit link register for each group, set by firmware.
-     - ``one_link_all_ports``, all active ports on one link, and a run at
-       ``NUM_PORTS`` = 640.
+     - ``one_link``, one port of every group on one link. The run at
+       ``NUM_PORTS`` = 640 needs a build with that parameter, since the
+       bench sets none. Every run reads ``NUM_PORTS`` and uses only ports
+       below it.
 
 The second review, of the plan with those fixes, gave five more cases. Three
 are settled as suggested and one differently. One is settled in the flow and
@@ -167,18 +172,20 @@ stays open until the flow shows it.
        while its link has no credit, the pointer moves past it, and a group
        masked by credit in this way can starve.
      - high
-     - The link is chosen first, and each link has its own lane pointer and
-       its own group pointer for each lane (Siljan-TXS plan, section
-       Scheduler).
-     - ``sched_credit_fairness``, two links with groups in one lane, one of
-       them short of credit.
+     - The lane is chosen first, then the link by a pointer for each lane,
+       then the group by a pointer for each (link, lane) pair (Siljan-TXS
+       plan, section Scheduler). Credit on one link then moves no pointer
+       of another.
+     - ``fairness``, groups of two links in one lane, one link short of
+       credit and given one credit back at a time.
    * - 2
      - An alarm drained the bucket to zero and so cancelled the debt that a
        port had run up with a large burst. A port under repeated alarms then
        sent more than its rate.
      - medium
      - The drain is min(bucket, 0), which removes tokens and keeps debt.
-     - ``alarm_keeps_debt``, an alarm on a port whose bucket is below zero.
+     - ``alarm``, an alarm on a port whose bucket is below zero, which must
+       keep its debt for two sweeps.
    * - 3
      - A core reset in mid-traffic forgot the grants in flight, but the MAC
        still returned their credit, so the link's counter stayed above the
@@ -187,8 +194,8 @@ stays open until the flow shows it.
      - A core reset disables every link, and a disabled link ignores returns
        until firmware writes ``LINK_CREDIT``. Firmware writes it only once the
        MAC has returned every earlier credit.
-     - ``core_reset_credit``, a core reset with credits outstanding, returns
-       before and after the write.
+     - ``core_reset``, a core reset with credits outstanding, returns before
+       and after the write.
    * - 4
      - Only the scheduler loop was prepared for 850 MHz before freeze. Other
        paths could fail at 850 MHz in numbers that the ECO's 3% limit on
@@ -209,5 +216,33 @@ stays open until the flow shows it.
        so every context is refilled exactly every 2,048 cycles and a grant
        waits at most one cycle. A shorter sweep would still let grants move
        the slot, and would make rates count in bytes per 2,040 cycles.
-     - ``refill_interval`` at full grant rate, and ``grant_latency`` next to
-       the refill slots, with ``bench_grant_latency_cycles``.
+     - ``workload``, ``refill_interval_cycles`` at full grant rate, and
+       ``refill``, picks placed on the cycle before a refill slot. ``credit``
+       gives ``grant_latency_cycles``.
+
+The order that case 1 first chose, the link before the lane, was reviewed
+again at full grant rate and gave one more case.
+
+.. list-table:: review of the link-first order
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 6
+     - At full rate one lane is free in each cycle, and the single link
+       pointer turned in step with the lanes. A link whose only candidate
+       sat in one lane, behind ports of other links there, was never picked.
+       The workload's probe ports on such links were granted 0 times in four
+       sweeps.
+     - high
+     - The lane is chosen first and each lane has its own link pointer, so
+       a link that keeps a pickable port in a lane gets at least one in four
+       of that lane's picks (Siljan-TXS interface, section Scheduling).
+     - ``fairness``, one port of link 3 in lane 0 only, behind three other
+       links, with every lane's link pointer checked as a round robin.
+       ``workload``, a port alone on its link in each lane at full load,
+       which must get one of every four picks of its lane.

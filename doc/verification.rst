@@ -41,9 +41,15 @@ be in flight, can be above zero.
 
 Exact picks give two more rules: at most one pick in a cycle, and a lane at
 most once in four cycles. In steady windows the fairness tests check the
-round robin directly. Each (lane, group) port pointer and each (link, lane)
-group pointer must pick the next member of its candidate set after the one it
-picked before.
+round robin directly. Each lane's link pointer, each (link, lane) group
+pointer and each (lane, group) port pointer must pick the next member of its
+candidate set after the one it picked before. Where a link keeps a pickable
+port in a lane, no four picks of that lane in a row may all go to other
+links.
+
+After the first reset each run reads ``NUM_PORTS`` and takes every port below
+it, so the same runs serve a smaller build. An enqueue or event that names a
+port at or above it must be dropped and counted.
 
 ``CTX_*``, ``LINK_CREDIT`` and ``STATUS`` reads are checked when the model
 reaches the end of the access. A read of ``CTX_TOKENS`` must lie within the
@@ -64,36 +70,42 @@ Runs
        grant per cycle. Then 32 ports in all four lanes on four links with
        ``gnt_ready`` high, concurrent enqueues and events (warnings, alarms on
        eight ports, malformed events), and a probe port in each lane with one
-       burst per refill, in a group shared with workers of its lane. Every
-       eligible backlogged port is picked within 256 picks of its pair. Grant rate over 4,096 cycles, refill interval, and
-       an enqueue taken at least every fourth cycle.
-     - R6, R7; the activity for power
+       burst per refill, in a group shared with workers of its lane. In each
+       lane one more port is alone on its link there and must get at least
+       one of every four picks of its lane. Every eligible backlogged port
+       is picked within 256 picks of its pair. Grant rate over 4,096 cycles,
+       refill interval, and an enqueue taken at least every fourth cycle.
+     - R6, R7, case 6; the activity for power
    * - ``+test=one_link +seed=2``
-     - Sixteen ports in every group and lane, all on link 2: one grant per
+     - One port in every group, in all lanes, all on link 2: one grant per
        cycle, then random ``gnt_ready`` (a grant must wait in 90% of the
        cycles with ``gnt_ready`` high), then a ``GROUP_LINK`` move in
        mid-traffic.
      - R2, R14
    * - ``+test=fairness +seed=3``
      - Ports 0 and 4 in lane 0 with port 1 in lane 1, and a second group in
-       both lanes; crowded lanes with six groups on two links and a bound of
-       256 picks for every eligible backlogged port; groups 1 and 9 on link
+       both lanes. One port of link 3, in lane 0 only, behind ports of links
+       0, 1 and 2 there, while the other lanes keep the block at one grant
+       per cycle. Crowded lanes with six groups on two links and a bound of
+       256 picks for every eligible backlogged port. Groups 1 and 9 on link
        1 and group 5 on link 0, all in lane 0, with link 1 getting one credit
        back at a time.
-     - R1, case 1
+     - R1, case 1, case 6
    * - ``+test=alarm +seed=4``
      - An alarm in each of eight cycles around a grant of a port picked every
        four cycles; an alarm on a port in debt (rate 1,000, one token, a
        60,000-byte burst) that must keep its debt for two sweeps; alarms just
        before and after a refill; a warning that holds the restore step; a
-       burst of events into one lane's queue; malformed events.
+       burst of events into one lane's queue; malformed events and events
+       for ports at and above ``NUM_PORTS``.
      - R3, case 2
    * - ``+test=push +seed=5``
      - Grant latency of an exchange on an idle port (24 cycles at most);
        pushes behind an exchange at every stage of its grants while
        background traffic uses the same descriptor bank; an enqueue of a
        pending handle, and of a handle one cycle before and in the cycle its
-       last burst shows; zero bursts.
+       last burst shows; zero bursts; ports at and above ``NUM_PORTS``, each
+       followed by an enqueue of the same handle that must be taken.
      - R4
    * - ``+test=refill +seed=6``
      - A port with tokens below one burst, alone in its lane, gets exactly
@@ -132,13 +144,20 @@ Runs
    * - ``+test=mixed +seed=11``
      - Random ``gnt_ready`` on all links, small login credits with a slow
        MAC, random rates, tokens and ceilings, alarms and warnings with the
-       restore tick, ``GROUP_LINK`` moves, context reads and dropped
-       enqueues, for 10,000 cycles.
+       restore tick, ``GROUP_LINK`` moves, context reads, and enqueues and
+       events dropped for every reason, for 10,000 cycles.
      - R2, R10
+   * - ``+test=ports +seed=12``
+     - Every port below ``NUM_PORTS`` gets a rate of 1,500 and an exchange of
+       three 1,000-byte bursts, so its refill makes it eligible, its grants
+       take the bucket below zero and its list empties. Four rounds, with
+       handles spread over the ports so that neighbouring handles end on
+       different links and come back for reuse, and the ports taken
+       downwards in every other round.
+     - R1, R9
 
 R14's second run, at ``NUM_PORTS`` = 640, needs a parameter that the bench
-does not set. The bench reads ``NUM_PORTS`` and uses only ports below it, so
-the same runs serve a smaller build.
+does not set, and is not run.
 
 Figures
 -------
@@ -186,7 +205,8 @@ every entry of ``design.json``, or the plusargs it is given. It makes
 run-time copies of the kit's fakeram models with the write corrected to a
 plain write, and of the kit's clock-gate cell, which builds in Verilator as it
 is. ``tools/sim.mk`` runs the same tests in the simulator, in four states,
-with the design starting from a random state.
+with the design starting from a random state. The twelve runs take about
+9 s together.
 
 Limits
 ------
@@ -198,3 +218,22 @@ as charged once it can have been shown. A register write is placed anywhere
 in its access, so writes of ``CTX_TOKENS`` are made only where the port is not
 being picked, and events only where the port's next refill is more than 160
 cycles away.
+
+The pointer checks and the link share need exact picks in a steady window,
+so they are made only with ``gnt_ready`` high and every link in credit. With
+random ``gnt_ready`` or a link short of credit, only the bound of 256 picks
+applies, and only to ports that the model can show to be candidates. A drop
+for a port at or above ``NUM_PORTS`` is seen through ``ENQ_DROPS``,
+``EVT_DROPS`` and the handle staying free. Nothing of such a port can be
+read through the interface, so a drop that still wrote its token or list
+word would go unseen.
+
+Four mutants of the sign-off draw still pass every run. An alarm that
+skips the drain mark of one event queue entry is hidden by the model, which
+allows both orders of an alarm's update and a refill just after it. A
+descriptor bank reading the wrong partial slot needs three link entries
+pending in one bank at a grant read, which no run builds up in bank 3. An
+eligibility bit seen one cycle after its grant cleared it shows only for a
+port picked again at its lane's next turn, which the runs make only for a
+few ports alone in their lane. A handle freed on link 1 under another handle's bit
+is hidden where both handles finish on link 1 before either comes back.
