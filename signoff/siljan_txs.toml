@@ -19,9 +19,11 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x128"
 
+# The flow repairs at the 850 MHz period through CLK_PERIOD_PS; sign-off reads the base's.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "1219.5" }
 
 [[mode]]
 name = "shift"
