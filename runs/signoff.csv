@@ -1,9 +1,17 @@
 name,figure,value
 siljan_txs,bench_alarm_clear_cycles,3
-siljan_txs,bench_cycles,14298
+siljan_txs,bench_cycles,24454
 siljan_txs,bench_enqueue_grant_latency_cycles,16
+siljan_txs,bench_enqueue_wait_max_cycles,1
 siljan_txs,bench_grant_latency_cycles,8
+siljan_txs,bench_grant_rate_pct,100
+siljan_txs,bench_mixed_enqueue_rate_pct,5
+siljan_txs,bench_one_link_grant_rate_pct,100
+siljan_txs,bench_one_link_random_ready_use_pct,100
+siljan_txs,bench_refill_interval_cycles,2048
 siljan_txs,bench_refill_interval_idle_lane_cycles,2048
+siljan_txs,bench_single_burst_enqueue_rate_pct,27.6
+siljan_txs,bench_single_burst_grant_rate_pct,100
 siljan_txs,cell_area_um2,8005.18
 siljan_txs,core_area_um2,31782.5
 siljan_txs,die_area_um2,31788.9
