@@ -824,8 +824,15 @@ LVT and RVT cells, gives 55,346 logic cells and 9,192 registers at 1,024
 ports, and 50,008 logic cells and 8,896 registers at 896 ports, which is the
 built size. The three vectors and the output buffers make up about 5,000 of
 the registers. With the placed cell area of about 7,600 um2 the core comes
-out at about 225 x 141 um. The outline is fixed at RTL freeze and its figure
-is entered here then.
+out at about 225 x 141 um.
+
+The RTL was frozen at commit ``770bb9d`` with ``NUM_PORTS`` = 896. Synthesis
+of that RTL gives 50,128 cells, 49,974 of them logic cells with buffers and
+ties left out, and 8,896 registers. At 54% starting utilization the outline
+is fixed at a die of 225.527 x 140.954 um (31,789 um2) and a core of
+225.504 x 140.940 um (31,783 um2), 1.60 times wider than tall. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing
+test.
 
 Every macro has its pins on one vertical edge, on M4, and blocks M1 to M4
 over its whole area. Each pin edge faces its logic across a channel of at
