@@ -212,7 +212,7 @@ include tools/eqcheck.mk
 # bench, the flow through placement with its stop checks, equivalence of the placed netlist
 # with the RTL, sign-off's early checks on the placed design, and the own layout checks.
 SIGNOFF_CONFIG := signoff/siljan_txs.toml
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-function test-early
 test: test-function place equiv test-early checks test-checks
