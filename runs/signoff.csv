@@ -20,6 +20,7 @@ siljan_txs,exceptions,16
 siljan_txs,hold_slack_ns,0.012818
 siljan_txs,max_delays_ns,11.2195
 siljan_txs,period_ns,1.2195
+siljan_txs,power_mw,104.519
 siljan_txs,setup_slack_ns,0.090138
 siljan_txs,synth_cells,50128
 siljan_txs,timed_endpoints,38200
