@@ -92,3 +92,13 @@ is the detailed router's count and sign-off's ``drc`` check.
      - 0
      - 8,005 cells, 31,783 core
      - ``routed_signoff.rst``
+   * - 8
+     - frozen RTL (``770bb9d``), 50,128 cells, ``make signoff`` from a clean checkout
+     - GDS, whole sign-off, both modes
+     - +90.1
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 8,005 cells, 31,783 core
+     - ``final_signoff.rst``
