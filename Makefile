@@ -206,7 +206,7 @@ image: $(RESULTS)/6_final.gds
 	  openroad -exit scripts/layout_image.tcl > $(BUILD)/image.log 2>&1
 	magick $(BUILD)/routed_full.png -colors 64 PNG8:$(BUILD)/routed.png
 
-include tools/eqcheck.mk
+include tools/equiv.mk
 
 # The test command of continuous integration: the function checks of sign-off on the RTL and
 # bench, the flow through placement with its stop checks, equivalence of the placed netlist
