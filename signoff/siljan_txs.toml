@@ -167,8 +167,3 @@ sources.VSS = [
   ["M9", 200.000, 125.000],
   ["M9", 206.000, 125.000],
 ]
-
-# Outline fixed at RTL freeze (commit 770bb9d): die 225.527 x 140.954 um
-[[goal]]
-figure = "die_area_um2"
-max = 31800.0
