@@ -136,17 +136,26 @@ check-scan: $(CHECKS)/place.ok
 
 checks: check-floorplan check-utilization check-slvt check-scan
 
-# own checks of the routed layout, run after sign-off
-FINAL_DEF := $(RESULTS)/6_final.def
-SCAN := $(BUILD)/scan
-CLOCK := $(BUILD)/clock
+# own checks of the routed layout, run after sign-off, on the revision that REVISION names
+REVISION ?= base
+ifeq ($(REVISION),base)
+FINAL_DIR := $(RESULTS)
+REVISION_BUILD := $(BUILD)
+else
+FINAL_DIR := build/$(REVISION)/final
+REVISION_BUILD := build/$(REVISION)
+endif
+FINAL_DEF := $(FINAL_DIR)/6_final.def
+FINAL := $(FINAL_DIR)/6_final.gds
+SCAN := $(REVISION_BUILD)/scan
+CLOCK := $(REVISION_BUILD)/clock
 SRAM_MODELS := $(foreach m,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/verilog/$(m).v)
 
 # skew and insertion delay of clk at each corner, on the flow's extracted parasitics
-check-clock: $(RESULTS)/6_final.gds
+check-clock: $(FINAL)
 	@mkdir -p $(CLOCK)
 	for corner in SS TT FF; do \
-	  DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(RESULTS)/6_final.spef CORNER=$$corner OUT_FILE=$(CLOCK)/$$corner.txt \
+	  DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/6_final.spef CORNER=$$corner OUT_FILE=$(CLOCK)/$$corner.txt \
 	    openroad -exit scripts/clock_tree.tcl > $(CLOCK)/$$corner.log 2>&1; status=$$?; \
 	  cat $(CLOCK)/$$corner.txt 2>/dev/null; grep -h "FAIL\|Error" $(CLOCK)/$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
@@ -157,23 +166,23 @@ $(SCAN)/cells.v: scripts/cell_models.py
 	python3 scripts/cell_models.py $@
 
 # chains traced on the routed DEF, then a shift through each of them on the final netlist
-check-scan-final: $(RESULTS)/6_final.gds
+check-scan-final: $(FINAL)
 	@mkdir -p $(SCAN)
 	python3 scripts/check_scan.py $(FINAL_DEF) --plusargs $(SCAN)/chains.args
 
 scan-sim: check-scan-final $(SCAN)/cells.v
-	$(SCAN_SIM) scripts/scan_shift_tb.sv $(RESULTS)/6_final.v $(SCAN)/cells.v $(SRAM_MODELS) \
+	$(SCAN_SIM) scripts/scan_shift_tb.sv $(FINAL_DIR)/6_final.v $(SCAN)/cells.v $(SRAM_MODELS) \
 	  -f $(SCAN)/chains.args > $(SCAN)/shift.log 2>&1 || { grep -h "chain\|rror" $(SCAN)/shift.log | tail -12; exit 1; }
 	grep -h "^chain" $(SCAN)/shift.log
 
-signoff-scripts: $(RESULTS)/6_final.gds
+signoff-scripts: $(FINAL)
 	status=0; \
 	python3 scripts/check_utilization.py $(FINAL_DEF) || status=1; \
 	python3 scripts/check_slvt.py $(FINAL_DEF) || status=1; \
 	python3 scripts/check_floorplan.py --start $(RESULTS)/2_floorplan.def --placed $(FINAL_DEF) --config flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory equiv EQUIV_DB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_DB=$(FINAL_DIR)/6_final.odb || status=1; \
 	exit $$status
 
 # the sign-off command on the routed layout, then the own checks; both must pass
