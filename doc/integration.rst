@@ -168,31 +168,235 @@ testbench and is not measured yet.
 Hand-off views
 --------------
 
-The hand-off views are built by make from a clean checkout, for both the
-820 MHz base and the 850 MHz revision. The flow does not reach routing yet,
-so apart from the constraints none of them has been built.
+The chip takes Siljan-TXS as a hard macro in either revision. ``make views``
+builds the views of the 820 MHz base from its routed database, and
+``make views REVISION=eco850`` those of the 850 MHz revision from the ECO's
+database. They land in ``build/views/base`` and ``build/views/eco850`` and
+are not committed. Each build ends with a check of the views against the
+routed layout and against each other.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
-     - State
    * - GDS
-     - the routed layout with the SRAM macros merged
-     - not built yet
+     - ``siljan_txs.gds``
+     - the routed layout merged with the standard cells' layouts
    * - LEF
-     - the abstract, with pins and obstructions
-     - not built yet
+     - ``siljan_txs.lef``
+     - the abstract, 225.527 x 140.954 um, with the signal pins, the supply
+       pins on the M9 straps, and M1 to M9 blocked over the whole outline
    * - Liberty
-     - the block's timing model at the slow and fast corners
-     - not built yet
+     - ``siljan_txs_SS.lib``, ``siljan_txs_FF.lib``
+     - the timing model of the ``func`` mode at SS and at FF
    * - netlist
-     - the routed Verilog netlist
-     - not built yet
+     - ``siljan_txs.v``
+     - the Verilog netlist of the routed layout
    * - SPEF
-     - parasitics of the routed layout
-     - not built yet
+     - ``siljan_txs_SS.spef``, ``siljan_txs_FF.spef``
+     - parasitics of the routed layout, SS with maximum RC and FF with
+       minimum RC
    * - SDC
-     - the constraints of the ``func`` and ``shift`` modes
-     - written, in ``constraints/``
+     - ``siljan_txs_func.sdc``, ``siljan_txs_shift.sdc``
+     - the constraints of both modes as read on the routed layout, written
+       out whole, with ``clk`` at 1,219.5 ps in the base and 1,176.5 ps in
+       the 850 MHz revision
+
+The kit ships no layout for its SRAM macros, so their twelve cells in the GDS
+are empty, and the chip's GDS merge must allow that.
+
+Using the views
+~~~~~~~~~~~~~~~
+
+The chip's floorplan places the LEF, and its GDS merge takes the GDS. Chip
+timing reads the slow model at SS and the fast model at FF. For flat timing
+across the boundary, read the netlist with the SPEF of the corner and the
+block's SDC instead.
+
+Each model is written in a session that loads only its own corner. With both
+corners loaded, the fast model can take the slow corner's clock-to-output and
+so hide hold misses at the chip. The models are written from the ``func`` SDC
+without its ``set_driving_cell`` lines, since the model writer would otherwise
+add the driving buffer's delay to every arc. They keep the block's 5% derates
+and the SRAMs' 10%. A chip run that derates the model's arcs again counts them
+twice, which errs on the safe side. ``scan_en`` and ``scan_mode`` have no
+arcs, because the ``func`` mode holds them low, so scan shift across the
+boundary is timed flat with the ``shift`` SDC.
+
+ASAP7 has one set of extraction rules, so both SPEF files hold the same
+extraction. It is made from the routed DEF with the platform's via
+resistances, exactly as sign-off extracts.
+
+Pins
+~~~~
+
+Signal pins sit on the platform's pin layers, M4 on the west and east edges
+and M5 on the north and south edges. ``clk`` alone is on M6, 5 um above the
+south-west corner, because the lane 2 tile blocks M1 to M4 up to the west
+edge there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pins
+   * - west
+     - ``clk``, ``rst_n`` above the lane 2 tile, then ``pclk``,
+       ``presetn``, ``apb_*`` and ``enq_*``
+     - M4 (``clk`` M6)
+     - 183
+   * - north
+     - ``evt_*``, ``crd_return``
+     - M5
+     - 38
+   * - east
+     - ``gnt_*``
+     - M4
+     - 264
+   * - south
+     - ``scan_*``
+     - M5
+     - 18
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Port budgets count from the mean arrival of ``clk`` at the block's port
+registers. The transmit engines' registers must therefore be clocked that
+much later than the block's ``clk`` pin, and so must the MACs' and the command
+engine's. The figures below come from ``make check-clock`` on the base layout
+of the whole sign-off run (run record Whole sign-off of the frozen RTL),
+without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - SRAM clock pins
+     - Insertion delay
+     - Skew
+   * - SS
+     - 310.6 to 335.0 ps
+     - 302.2 to 347.6 ps
+     - 347.6 ps
+     - 45.5 ps
+   * - TT
+     - 226.2 to 250.3 ps
+     - 227.1 to 261.2 ps
+     - 261.2 ps
+     - 35.0 ps
+   * - FF
+     - 177.1 to 202.3 ps
+     - 184.6 to 212.5 ps
+     - 212.5 ps
+     - 35.3 ps
+
+**These figures hold for that layout only.** If the base's tree is rebuilt,
+take them again from ``make check-clock`` on the final layout, and likewise
+for the 850 MHz revision, whose ECO keeps the tree in place. The timing models
+always carry the tree of the layout that they were written from, in their
+clock tree arcs on ``clk`` and ``pclk``.
+
+Supply
+~~~~~~
+
+The grid ends in M9 straps, 2 um wide and 6 um apart for each rail, over the
+whole height of the block. These straps are the block's supply pins. Sign-off
+fed them only at bump sites, and the block's drop is signed off for those
+sites alone. The bumps are 16 um wide, in rows at y = 25, 75 and 125 um, and
+each covers three straps of its rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres, x
+     - Rows, y
+   * - VDD
+     - 23, 77, 125 and 173 um
+     - 25, 75 and 125 um
+   * - VSS
+     - 50, 98, 152 and 200 um
+     - 25, 75 and 125 um
+
+The chip's bumps must land on these sites, or its grid must feed the straps
+at least as densely. The drop analysis took the SRAM powers listed under
+Power above.
+
+Resets
+~~~~~~
+
+The chip's reset controller must hold each reset low for at least the time
+that the Siljan-TXS interface, section Reset, requires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+   * - ``rst_n``
+     - 4 ``pclk`` periods (40 ns)
+   * - ``presetn``
+     - 4 ``pclk`` periods (40 ns)
+
+Estimates
+~~~~~~~~~
+
+The SRAM macros have a typical Liberty view only. Both models time the SRAMs
+with that view at every corner, derated by 10% where the cells take 5%, and
+the block's power and drop rest on its typical power and the stated macro
+powers. Chip figures that depend on the SRAMs' timing or power are therefore
+estimates.
+
+Checks and results
+~~~~~~~~~~~~~~~~~~
+
+``make views`` ends with ``scripts/check_views.py``. It holds the LEF's pins
+to the routed DEF's, in name, layer and place, and to the sides and layers
+that the pin script and the platform give. It requires every port in both
+models, a setup arc on every input that the ``func`` mode does not hold, and a
+clock-to-output arc on every output. Each of the fast model's clock-to-output
+and clock tree arcs must be at most 90% of the slow model's, which catches a
+fast model written with the slow corner loaded. The netlist's and the SPEF's
+ports must be the layout's, the GDS must have ``siljan_txs`` on top with its
+twelve SRAMs, and the ``func`` SDC must have the revision's period.
+``make test-view-check`` shows the check failing on bad inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - 850 MHz revision
+   * - signal pins in the LEF
+     - 503
+     - not built yet
+   * - setup and hold arcs, each model
+     - 196 and 193
+     - not built yet
+   * - clock-to-output arcs, each model
+     - 608 (early and late for 304 outputs)
+     - not built yet
+   * - ``clk`` to output at 10 fF, SS
+     - 460 to 655 ps (``gnt_valid[0]`` 571 ps)
+     - not built yet
+   * - ``clk`` to output at 10 fF, FF
+     - 257 to 357 ps (``gnt_valid[0]`` 312 ps)
+     - not built yet
+   * - ``clk`` tree in the model, latest, SS and FF
+     - 339 and 210 ps
+     - not built yet
+   * - worst slack in the model sessions, setup at SS and hold at FF
+     - +87.0 and +12.8 ps (sign-off +90.1 and +12.8 ps)
+     - not built yet
+   * - nets in the SPEF
+     - 60,891
+     - not built yet
+   * - time for ``make views``
+     - 70 to 80 s on two threads, 59 s with ``make -j2 VIEW_THREADS=1``
+     - not built yet
