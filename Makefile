@@ -197,6 +197,7 @@ test-checks:
 	! python3 scripts/check_floorplan.py --start tests/cases/floorplan_bad.def \
 	  --placed tests/cases/floorplan_bad.def --config tests/cases/config_bad.mk
 	! python3 scripts/check_scan.py tests/cases/scan_crossed.def
+	$(MAKE) --no-print-directory test-view-check
 
 # the layout's own checks on built bad inputs: the placement before its clock tree, and the
 # final netlist with one scan input tied low
@@ -216,6 +217,7 @@ image: $(RESULTS)/6_final.gds
 	magick $(BUILD)/routed_full.png -colors 64 PNG8:$(BUILD)/routed.png
 
 include tools/equiv.mk
+include flow/views.mk
 
 # The test command of continuous integration: the function checks of sign-off on the RTL and
 # bench, the flow through placement with its stop checks, equivalence of the placed netlist
