@@ -208,6 +208,55 @@ is. ``tools/sim.mk`` runs the same tests in the simulator, in four states,
 with the design starting from a random state. The twelve runs take about
 9 s together.
 
+Reset check
+-----------
+
+A short testbench of its own, ``tb/reset_check_tb.sv``, shows in four states
+that no control output is unknown after a reset. Every flop and memory word
+starts unknown, the inputs start idle, and each reset is held low for its
+minimum of 40 ns. The control outputs are ``gnt_valid``, ``enq_ready`` and
+``evt_ready`` of the core, and ``apb_pready``, ``apb_pslverr`` and, while
+``apb_pready`` is high, ``apb_prdata`` of the APB side. Each is sampled at the
+falling edge of its own clock, and one unknown bit fails the run.
+
+A reset alone clears only its own domain, so it cannot make the other
+domain's outputs known. We therefore check a domain's outputs in every cycle
+from the end of its own first reset on, and through every later reset of
+either domain. Before that first reset they are left unchecked. A reset alone
+in mid-traffic must leave the other domain's outputs known throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sequence
+   * - ``+alone``
+     - ``presetn`` alone, then ``rst_n`` alone with an APB access during it,
+       each from the unknown start of its domain; both resets together; an
+       ``ID`` read, the clear, link credit, tokens, an exchange of four bursts
+       (all four must be granted) and a warning; ``rst_n`` alone with link 0
+       stalled and its buffer full and a context read in flight; ``presetn``
+       alone with grants flowing and a read in flight, then another read
+   * - ``+together``
+     - both resets together from the unknown start, then the same traffic and
+       resets alone
+
+The APB side is reset first on purpose. A core reset in silicon also clears a
+pending APB request, since the APB side ends an access that a core reset
+catches. With an unknown request that clear reads as ``request & !request``,
+which stays unknown in four states. In the netlist the core's half of the
+bridge then keeps an unknown state, and ``apb_pready`` is unknown after the
+APB reset. The RTL hides this, because an ``if`` on an unknown condition takes
+its ``else`` branch.
+
+``make -f tools/sim.mk reset-check`` runs both sequences on the RTL and on
+the final netlist, with the kit's cell models, the corrected fakeram models
+and no timing, and ``make signoff`` runs it. The four runs take about 5 s.
+``make -f tools/sim.mk test-reset-check`` applies
+``tests/cases/reset_removed.patch`` to a copy of the RTL, which removes the
+reset of the grant buffers' fill count, and must see the check fail with
+``gnt_valid`` unknown.
+
 Limits
 ------
 
