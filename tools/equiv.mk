@@ -11,6 +11,19 @@ EQUIV_LIBS = $(wildcard $(LIB_NLDM)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*) \
   $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(LIB_NLDM)/$(m).lib)
 LIB_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# job keys that both checks share
+EQUIV_JOB_SHARED = echo "verilog_design1_top: 'siljan_txs'"; \
+  echo "verilog_design2_top: 'siljan_txs'"; \
+  echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]"; \
+  echo "clock: ['clk', 'pclk']"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "budget_wall_s: 900"; \
+  echo "threads: $(NUM_CORES)"; \
+  echo "report_json: 'report.json'"; \
+  echo "log_file: 'eqcheck.log'"
+EQUIV_RUN = cd $$(realpath $(1)) && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+  status=$$?; grep -h "Verdict" run.log; exit $$status; }
+
 .PHONY: equiv
 equiv: $(EQUIV_DB)
 	rm -rf $(EQUIV_DIR)
@@ -25,19 +38,29 @@ equiv: $(EQUIV_DB)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'siljan_txs'"; \
-	  echo "verilog_design2_top: 'siljan_txs'"; \
-	  echo "liberty_files: [$$(printf "'%s', " $(EQUIV_LIBS) | sed 's/, $$//')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk', 'pclk']"; \
 	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
-	  echo "budget_wall_s: 900"; \
-	  echo "threads: $(NUM_CORES)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'"; } > $(EQUIV_DIR)/job.yaml
-	folder=$$(realpath $(EQUIV_DIR)) && cd $$folder && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
-	  status=$$?; grep -h "Verdict" run.log; exit $$status; }
+	  $(EQUIV_JOB_SHARED); } > $(EQUIV_DIR)/job.yaml
+	$(call EQUIV_RUN,$(EQUIV_DIR))
+
+# Equivalence of two layout netlists, register by register: an ECO round's netlist against the
+# frozen base's. Both keep their scan ports.
+EQUIV_GOLDEN ?= $(RESULTS)/6_final.v
+EQUIV_CANDIDATE ?=
+EQUIV_PAIR_DIR ?= $(BUILD)/equiv_netlists
+
+.PHONY: equiv-netlists
+equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_CANDIDATE)
+	$(if $(EQUIV_CANDIDATE),,$(error EQUIV_CANDIDATE names the netlist to prove))
+	rm -rf $(EQUIV_PAIR_DIR)
+	mkdir -p $(EQUIV_PAIR_DIR)/in
+	cp $(EQUIV_GOLDEN) $(EQUIV_PAIR_DIR)/in/golden.v
+	cp $(EQUIV_CANDIDATE) $(EQUIV_PAIR_DIR)/in/candidate.v
+	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "registers: paired"; \
+	  echo "mode: strict"; \
+	  $(EQUIV_JOB_SHARED); } > $(EQUIV_PAIR_DIR)/job.yaml
+	$(call EQUIV_RUN,$(EQUIV_PAIR_DIR))
