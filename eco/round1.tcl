@@ -93,7 +93,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # repair: sizes, Vt swaps and data-path buffers only
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -sequence {size vt_swap buffer} -skip_last_gasp
-repair_timing -hold -hold_margin 0 -hold_missed_only
+
+# This extraction reads the worst hold path of the base 0.2 ps better at FF than sign-off's
+# does (13.0 against 12.8 ps), so hold is repaired to 1 ps. Setup reads 14 ps worse here.
+repair_timing -hold -hold_margin 1 -hold_missed_only
 
 # edits against the start state
 set added {}
