@@ -145,14 +145,13 @@ where the case is a layout matter.
        each reset, and ``apb_reset``, both resets swept over one access.
    * - R14
      - With the link fixed by p[7:6], a link gets at most 256 contexts, and
-       links 2 and 3 only 128 at 640 ports, though the shaper serves all
-       remote ports for four links.
+       links 2 and 3 only 128 at 640 ports (192 at the built 896), though
+       the shaper serves all remote ports for four links.
      - medium
      - A 2-bit link register for each group, set by firmware.
-     - ``one_link``, one port of every group on one link. The run at
-       ``NUM_PORTS`` = 640 needs a build with that parameter, since the
-       bench sets none. Every run reads ``NUM_PORTS`` and uses only ports
-       below it.
+     - ``one_link``, one port of every group on one link. Every run reads
+       ``NUM_PORTS`` and uses only ports below it, and all twelve also pass
+       in builds at 640 and 1,024 (``scripts/bench.sh --num-ports``).
 
 The second review, of the plan with those fixes, gave five more cases. Three
 are settled as suggested and one differently. One is settled in the flow and

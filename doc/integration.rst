@@ -55,7 +55,8 @@ After a core reset, firmware brings the block up in this order:
    ``CTX_CEILING``. A port starts with an empty bucket and becomes eligible
    at its first refill after the rate is set, or at once by a write of
    ``CTX_TOKENS``.
-4. Write ``GROUP_LINK`` to give each group of 64 ports its link.
+4. Write ``GROUP_LINK`` to give each group of 64 ports its link. At 896
+   ports these are groups 0 to 13, and groups 14 and 15 hold no ports.
 5. For each link, once its MAC is idle and has returned every credit of
    grants sent before the reset, write ``LINK_CREDIT[k]`` with the login
    credit. This enables the link.

@@ -33,8 +33,8 @@ Units
        and port
    * - ``txs_elig``
      - the eligibility vector (bucket positive, no alarm drain pending) and
-       the backlog vector (list not empty), 1,024 flops each, with their set
-       and clear ports
+       the backlog vector (list not empty), one flop for each port (896
+       each), with their set and clear ports
    * - ``txs_token_lane`` (x4)
      - the token memory of one lane and its read-modify-write pipeline, which
        serves grant charges, the refill, event updates, APB context accesses
@@ -291,7 +291,8 @@ for each lane, the turns of lane 0 go to links 0, 2 and 3 in turn.
 
 The requests are the eligibility and backlog vectors ANDed. For every lane
 and group, the 16 requests of the group in that lane are picked by the
-(lane, group) port pointer, all 64 picks in parallel. For every link and
+(lane, group) port pointer, all 64 picks in parallel (groups 14 and 15 hold
+no ports at 896, so synthesis keeps 56 of them). For every link and
 lane, the groups of that link (from ``GROUP_LINK``) with requests in that
 lane are picked by the (link, lane) group pointer, 16 picks in parallel. Each
 lane then picks a link that passes the link mask by its own link pointer and
@@ -329,7 +330,7 @@ a with a token read at counter value 8a + l, and that slot has absolute
 priority. The refill adds the rate, limited by ``BUCKET_DEPTH``, and registers
 the eligibility outcome at the end of t+3 with its write, so the port may be
 picked from t+4. Every context is therefore refilled exactly every 2,048
-cycles, whatever the traffic. With 640 ports, contexts 160 to 255 do not
+cycles, whatever the traffic. At 896 ports, contexts 224 to 255 do not
 exist and their slots stay idle.
 
 A refill read at t would collide with a grant picked in the same lane at t-4
@@ -423,8 +424,8 @@ A drain is pending while its alarm sits in the pin register or in the lane's
 queue. Once the update has started, no other background operation of the
 lane can reach its write first. Refills and ``CTX_TOKENS`` writes compare
 their context with these five entries in their compute stage and write the
-bit as "bucket above zero and no drain pending", so no 1,024-bit pending
-vector is needed.
+bit as "bucket above zero and no drain pending", so no pending vector with a
+bit for each port (896 bits) is needed.
 
 A warning sets the hold flag by the same kind of update.
 
@@ -637,11 +638,11 @@ crossings are the bridge and the reset state, both through ``txs_sync``.
 
 The block has full scan with eight chains. The ``pclk`` flops form one chain
 and the ``clk`` flops are balanced over the other seven, so no chain crosses a
-clock. With the 9,200 registers of synthesis, a ``clk`` chain holds about
-1,300 flops and shifts in about 13 us. ``scan_mode`` bypasses both reset
-synchronizers, so the tester drives the resets directly, and ``scan_en`` is
-the shift enable of every scan flop and the test enable of every clock gate.
-The macros are not in the chains.
+clock. With the 8,896 registers of synthesis, the ``pclk`` chain holds 134
+flops and each ``clk`` chain about 1,250, which shift in about 12.5 us.
+``scan_mode`` bypasses both reset synchronizers, so the tester drives the
+resets directly, and ``scan_en`` is the shift enable of every scan flop and
+the test enable of every clock gate. The macros are not in the chains.
 
 Every clock gate is a ``txs_clock_gate`` instance (``ICGx1_ASAP7_75t_R``,
 test enable on ``scan_en``) on a register bank with a shared enable.
@@ -822,9 +823,9 @@ cells then fill only 28% to 35% of the area outside the macros, which leaves
 room for the pin channels and for repair. Synthesis at the slow corner, with
 LVT and RVT cells, gives 55,346 logic cells and 9,192 registers at 1,024
 ports, and 50,008 logic cells and 8,896 registers at 896 ports, which is the
-built size. The three vectors and the output buffers make up about 5,000 of
-the registers. With the placed cell area of about 7,600 um2 the core comes
-out at about 225 x 141 um.
+built size. There the three vectors (896, 896 and 1,024 bits) and the output
+buffers (2,048 bits) make up about 4,900 of the registers. With the placed
+cell area of about 7,600 um2 the core comes out at about 225 x 141 um.
 
 The RTL was frozen at commit ``770bb9d`` with ``NUM_PORTS`` = 896. Synthesis
 of that RTL gives 50,128 cells, 49,974 of them logic cells with buffers and

@@ -54,3 +54,39 @@ shapes and the refill still sweeps all 256 contexts of each lane.
 An earlier count on commit ``013e22c`` gave 51,026 logic cells at 1,024 and 49,844 at 960.
 The bank write buffers then grew from two link entries to four, which added about 3,800
 cells at 1,024, and the choice moved from 960 to 896.
+
+Bench at the ends of the range
+------------------------------
+
+Review item R14 asks for a run at 640 ports. We built the bench at 640 and at 1,024 with
+``scripts/bench.sh --num-ports``, which sets the default of ``NUM_PORTS`` in a build copy of
+the top, since the bench's own top has no parameter to set. The bench and RTL were those of
+commit ``369a08e``. Every run reads ``NUM_PORTS`` and takes the ports below it, so the
+``ports`` run covers each port of the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_PORTS``
+     - Runs passed
+     - Grants in ``ports``
+     - C++ build, -O1
+     - C++ build, -O0
+     - Twelve runs, -O0
+   * - 640
+     - 12 of 12
+     - 7,680
+     - 20 min
+     - 99 s
+     - 76 s
+   * - 1,024
+     - 12 of 12
+     - 12,288
+     - 4 min
+     - 99 s
+     - 108 s
+
+Each build had two compile jobs. At -O1 the build time depends on how Verilator splits the
+generated code. At 640 one 14 MB file took 20 minutes to compile alone, while at 1,024 the
+largest file is 7 MB. At -O0 both builds take under two minutes and the runs about ten times
+as long as at -O1 (6.5 s and 14 s there), so both sizes together take about 6.5 minutes.
