@@ -183,6 +183,8 @@ signoff-scripts: $(FINAL)
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_DB=$(FINAL_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory -f tools/sim.mk reset-check NETLIST=$(FINAL_DIR)/6_final.v \
+	  RESET_DIR=$(REVISION_BUILD)/reset_check || status=1; \
 	exit $$status
 
 # the sign-off command on the routed layout, then the own checks; both must pass
@@ -198,6 +200,13 @@ test-checks:
 	  --placed tests/cases/floorplan_bad.def --config tests/cases/config_bad.mk
 	! python3 scripts/check_scan.py tests/cases/scan_crossed.def
 	$(MAKE) --no-print-directory test-view-check
+	$(MAKE) --no-print-directory -f tools/sim.mk test-reset-check
+
+# the bench at both ends of the NUM_PORTS range, built without optimization to take minutes
+bench-range:
+	status=0; \
+	for ports in 640 1024; do scripts/bench.sh --num-ports $$ports --jobs $(NUM_CORES) --opt 0 || status=1; done; \
+	exit $$status
 
 # the layout's own checks on built bad inputs: the placement before its clock tree, and the
 # final netlist with one scan input tied low
@@ -217,16 +226,17 @@ image: $(RESULTS)/6_final.gds
 	magick $(BUILD)/routed_full.png -colors 64 PNG8:$(BUILD)/routed.png
 
 include tools/equiv.mk
+include eco/eco.mk
 include flow/views.mk
 
 # The test command of continuous integration: the function checks of sign-off on the RTL and
-# bench, the flow through placement with its stop checks, equivalence of the placed netlist
+# bench, the bench at 640 and 1,024 ports, the flow through placement with its stop checks, equivalence of the placed netlist
 # with the RTL, sign-off's early checks on the placed design, and the own layout checks.
 SIGNOFF_CONFIG := signoff/siljan_txs.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-function test-early
-test: test-function place equiv test-early checks test-checks
+.PHONY: test test-function test-early bench-range
+test: test-function bench-range place equiv test-early checks test-checks
 
 test-function:
 	signoff run -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/test_function $(SIGNOFF_CONFIG)
