@@ -230,8 +230,9 @@ include eco/eco.mk
 include flow/views.mk
 
 # The test command of continuous integration: the function checks of sign-off on the RTL and
-# bench, the bench at 640 and 1,024 ports, the flow through placement with its stop checks, equivalence of the placed netlist
-# with the RTL, sign-off's early checks on the placed design, and the own layout checks.
+# bench, the bench at 640 and 1,024 ports, the flow through placement with its stop checks,
+# equivalence of the placed netlist with the RTL, sign-off's early checks on the placed design,
+# and the own layout checks.
 SIGNOFF_CONFIG := signoff/siljan_txs.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
