@@ -2,10 +2,31 @@
 
 set block [ord::get_db_block]
 
+# The tree builder puts a root buffer of its own on the port net, beside the first trunk
+# buffer, which already drives the trunk from the pin. We take it out again.
+set trunk_input [[$block findInst clock_trunk_1] findITerm A]
+set root_net [$trunk_input getNet]
+foreach iterm [$root_net getITerms] {
+  set root_buffer [$iterm getInst]
+  if {[$iterm isOutputSignal] && [string match BUF* [[$root_buffer getMaster] getName]]} {
+    set port_net [[$root_buffer findITerm A] getNet]
+    unset_dont_touch [get_cells clock_trunk_1]
+    $trunk_input disconnect
+    $trunk_input connect $port_net
+    set_dont_touch [get_cells clock_trunk_1]
+    utl::info FLW 940 "removed [$root_buffer getName] in front of clock_trunk_1"
+    odb::dbInst_destroy $root_buffer
+    odb::dbNet_destroy $root_net
+    break
+  }
+}
+
 # Each SRAM gets a clock buffer of its own, fed from the net of the root tree that brings it
 # closest to the median arrival at the flops. The SRAMs sit in corners far from most leaves, so
 # we rank the nets by a rough estimate (the buffer's 45 ps at SS and 0.6 ps for each micron
-# from the net's driver), then time the best four of each SRAM and keep the closest.
+# from the net's driver), then time the best six of each SRAM and keep the closest. Each buffer
+# and its wire slow every register below the net it taps: five SRAMs on one net put about 10 ps
+# on that branch and made it the latest, so each net feeds one SRAM at most.
 proc under_clock_root {net} {
   while {[$net getName] ne "clock_root"} {
     set driver ""
@@ -40,11 +61,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The placement estimate puts these long clock wires about 40 ps later than extraction does
-# (first routed tree: SRAMs 258 to 301 ps at SS against flops from 303 to 339), so the SRAMs
-# aim that much behind the median flop.
+# The SRAMs aim at the median flop. The placement estimate puts their clock pins about 20 ps
+# later than extraction does, relative to the flops, so they come out that much early. The
+# token SRAMs' reads into their lane's context registers want it: at 1176.5 ps and SS, with
+# the SRAMs 20 ps late, those paths had 30 to 60 ps of setup slack and the paths into the
+# SRAMs 106 ps or more, and an early SRAM clock eases hold at the SRAM inputs too.
 set sorted [lsort -real $flop_arrivals]
-set target [expr {[lindex $sorted [expr {[llength $sorted] / 2}]] + 40.0}]
+set target [lindex $sorted [expr {[llength $sorted] / 2}]]
 
 set sram_index 0
 set candidates {}
@@ -60,7 +83,7 @@ dict for {sram original} $::sram_clock_nets {
     set arrival [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + 45.0 + 0.6 * $distance}]
     lappend ranked [list [expr {abs($arrival - $target)}] $net]
   }
-  dict set candidates $sram [lmap entry [lrange [lsort -real -index 0 $ranked] 0 3] {lindex $entry 1}]
+  dict set candidates $sram [lmap entry [lrange [lsort -real -index 0 $ranked] 0 5] {lindex $entry 1}]
 
   set index [incr sram_index]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] sram_clock_buffer_$index]
@@ -76,7 +99,7 @@ detailed_placement
 
 # time each SRAM's candidates, one round for all SRAMs at a time
 set timed {}
-foreach round {0 1 2 3} {
+foreach round {0 1 2 3 4 5} {
   set index 0
   dict for {sram nets} $candidates {
     set buffer_input [[$block findInst sram_clock_buffer_[incr index]] findITerm A]
@@ -89,10 +112,31 @@ foreach round {0 1 2 3} {
     dict lappend timed $sram [list [expr {abs($arrival - $target)}] [lindex $nets $round] $arrival]
   }
 }
+
+# closest pairs first, one SRAM to a net
+set pairs {}
 set index 0
 dict for {sram results} $timed {
-  lassign [lindex [lsort -real -index 0 $results] 0] off net arrival
-  set buffer_input [[$block findInst sram_clock_buffer_[incr index]] findITerm A]
+  incr index
+  foreach result $results {
+    lappend pairs [list $index $sram {*}$result]
+  }
+}
+set chosen {}
+set used {}
+foreach pair [lsort -real -index 2 $pairs] {
+  lassign $pair index sram off net arrival
+  if {![dict exists $chosen $sram] && $net ni $used} {
+    dict set chosen $sram [list $index $net $arrival]
+    lappend used $net
+  }
+}
+dict for {sram results} $timed {
+  if {![dict exists $chosen $sram]} {
+    utl::error FLW 942 "no tree net left for $sram"
+  }
+  lassign [dict get $chosen $sram] index net arrival
+  set buffer_input [[$block findInst sram_clock_buffer_$index] findITerm A]
   $buffer_input disconnect
   $buffer_input connect [$block findNet $net]
   utl::info FLW 941 [format "%s clocked through sram_clock_buffer_%d from %s, at %.1f ps against the aim of %.1f" \

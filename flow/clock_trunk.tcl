@@ -37,20 +37,30 @@ if {$count == 0} {
 set centre_x [expr {round($sum_x / $count)}]
 set centre_y [expr {round($sum_y / $count)}]
 
-# Two trunk buffers: one just north of the lane 2 tile, which covers the pin, and one at the
-# scheduler centre. The wire between them is long but runs on M5 to M7 as a clock net above
-# the leaves, so it is cheaper in delay than a third stage.
+# Two trunk buffers: one on the row nearest the clock pin, under the lane 2 tile, and one at
+# the scheduler centre. The wire between them is long but runs on M5 to M7 as a clock net
+# above the leaves, so it is cheaper in delay than a third stage.
 set clock_pin [$block findBTerm clk]
 set port_net [$clock_pin getNet]
 set pin_box [$clock_pin getBBox]
 set pin_x [$pin_box xMin]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-set tile_top $pin_y
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box xMin] <= $pin_x && [$box yMin] <= $pin_y && [$box yMax] > $tile_top} {
-    set tile_top [$box yMax]
+set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set landing_distance -1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x [expr {max([$box xMin], min($pin_x, [$box xMax] - [$trunk_cell getWidth]))}]
+  set distance [expr {abs($x - $pin_x) + max(0, [$box yMin] - $pin_y, $pin_y - [$box yMax])}]
+  if {$landing_distance < 0 || $distance < $landing_distance} {
+    set landing_distance $distance
+    set landing [list $x [$box yMin]]
   }
+}
+
+# A first buffer far from the pin leaves that wire to the port's driver. North of the lane 2
+# tile it cost 39 um and 22 ps at SS, with a slow edge into the buffer.
+if {$landing_distance > 5 * $dbu} {
+  utl::error FLW 933 [format "the nearest row lies %.1f um from the clock pin" [expr {$landing_distance / double($dbu)}]]
 }
 set sinks {}
 foreach iterm [$port_net getITerms] {
@@ -58,8 +68,7 @@ foreach iterm [$port_net getITerms] {
     lappend sinks $iterm
   }
 }
-set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set places [list [list [expr {$pin_x + $dbu}] [expr {$tile_top + $dbu}]] [list $centre_x $centre_y]]
+set places [list $landing [list $centre_x $centre_y]]
 set ::clock_trunk_cells {}
 set input_net $port_net
 set stage 0

@@ -3,7 +3,8 @@
 # Lanes 0 and 1 sit along the north-west edge and lanes 2 and 3 along the south-west edge,
 # each tile a token and a list memory. The descriptor banks form a row in the south-east
 # corner. Every pin edge faces the logic across a channel of its own, and memories sit flush
-# with the core edge so that no row piece narrower than a tap spacing is left outside them.
+# with the west and east core edges so that no row piece narrower than a tap spacing is left
+# beside them.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,6 +16,12 @@ set core_uy [expr {[$core yMax] / double($dbu)}]
 
 set lane_channel 10.0
 set desc_channel 10.0
+
+# The lane tiles stand 4.32 um (16 rows, 90 M4 tracks) off the north and south core edges.
+# With the 2 um row halo this leaves eight rows between each tile and the edge, where the SRAMs'
+# clock buffers land beside their clock pins and the first clock trunk buffer beside the clock
+# pin, which both sit at that edge.
+set edge_gap 4.32
 
 # place_macro puts the M4 pins on tracks; north tiles start on a track so the snap stays inside
 set pin_pitch 0.048
@@ -58,10 +65,10 @@ foreach inst [$block getInsts] {
       set x [expr {$x + $token_width + $lane_channel}]
     }
     if {$lane < 2} {
-      set y [expr {floor(($core_uy - $token_height) / $pin_pitch) * $pin_pitch}]
+      set y [expr {floor(($core_uy - $token_height) / $pin_pitch) * $pin_pitch - $edge_gap}]
       set orientation MY
     } else {
-      set y $core_ly
+      set y [expr {$core_ly + $edge_gap}]
       set orientation R180
     }
   }
