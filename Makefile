@@ -187,10 +187,15 @@ signoff-scripts: $(FINAL)
 	  RESET_DIR=$(REVISION_BUILD)/reset_check || status=1; \
 	exit $$status
 
-# the sign-off command on the routed layout, then the own checks; both must pass
-signoff: $(RESULTS)/6_final.gds
-	signoff run -j $(NUM_CORES) --out build/signoff/siljan_txs signoff/siljan_txs.toml; \
-	  status=$$?; $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+# Sign-off of both revisions: the command on the base and then on the 850 MHz revision, each
+# followed by the own checks of its routed layout; every one of them must pass.
+signoff: $(RESULTS)/6_final.gds eco
+	status=0; \
+	signoff run -j $(NUM_CORES) --out build/signoff/siljan_txs signoff/siljan_txs.toml || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-eco850 || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts REVISION=eco850 || status=1; \
+	exit $$status
 
 # each own check must fail on its bad input
 test-checks:
@@ -201,6 +206,7 @@ test-checks:
 	! python3 scripts/check_scan.py tests/cases/scan_crossed.def
 	$(MAKE) --no-print-directory test-view-check
 	$(MAKE) --no-print-directory -f tools/sim.mk test-reset-check
+	$(MAKE) --no-print-directory test-eco-checks
 
 # the bench at both ends of the NUM_PORTS range, built without optimization to take minutes
 bench-range:
