@@ -323,9 +323,32 @@ for a pick while its counter, less one frame for each grant picked on it and
 not yet charged, is above zero. A burst may take the counter below zero, and
 the MAC paces its frames.
 
-Without contention, a backlogged eligible port whose link gets credit back
-from ``crd_return`` in cycle T shows ``gnt_valid`` at cycle T+8 at the
-latest.
+Grant latency
+-------------
+
+A backlogged port that becomes pickable shows ``gnt_valid`` for its grant at
+most 8 cycles after the cycle in which the count starts, without contention.
+Without contention means that no other port can be picked in its lane, its
+link has buffer room, and its link keeps credit (for a refill or a write). The
+count starts where the event that makes the port pickable is fixed at the
+ports or by the sweep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - The port becomes pickable by
+     - The count starts in
+   * - a credit return on ``crd_return[k]`` to its link
+     - the cycle in which ``crd_return[k]`` is high
+   * - a refill that takes its bucket above zero
+     - the cycle in which the cycle counter holds the port's refill value
+       8a + l
+   * - a write of ``CTX_TOKENS`` that takes its bucket above zero
+     - the first ``clk`` cycle after the ``pclk`` edge that ends the access
+       (``apb_pready`` high)
+
+A write of ``CTX_TOKENS`` lands somewhere within its access, so only the end
+of the access is a cycle that the ports fix.
 
 Registers
 ---------
