@@ -102,3 +102,13 @@ is the detailed router's count and sign-off's ``drc`` check.
      - 0
      - 8,005 cells, 31,783 core
      - ``final_signoff.rst``
+   * - 9
+     - frozen RTL (``770bb9d``), 50,128 cells, lane tiles off the core edges and clock trunk from the pin (``48d4e68``)
+     - GDS, sign-off's ``slack`` check
+     - +96.7
+     - 0
+     - +12.8
+     - 0
+     - 0 (router only)
+     - 7,905 cells, 31,783 core
+     - ``clock_tree.rst``
