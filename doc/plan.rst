@@ -841,7 +841,10 @@ least 10 um that no other pin edge uses. A lane tile is the token macro, its
 channel, the list macro and its channel, 16.72 + 10 + 8.36 + 10 = 45.1 um
 wide and 42 um tall, with both pin edges facing east. The tiles sit flush
 with the core's west edge, so that no row piece narrower than a tap spacing
-is left beside them. The descriptor row is four macros, each with its channel
+is left beside them. They stand 4.32 um off the north and south core edges,
+which leaves eight rows between each tile and the edge. The first clock trunk
+buffer lands in those rows beside the clock pin, and each SRAM's clock buffer
+beside its SRAM's clock pin. The descriptor row is four macros, each with its channel
 on its west side, 4 x (16.72 + 10) = 106.9 um wide and 84 um tall, flush with
 the core's east edge.
 
@@ -927,9 +930,10 @@ can spread over the row on M6, which the macros do not block.
 Signals and clocks route on M1 to M7, and M8 and M9 carry only power.
 
 The clock enters on the west edge at the south-west corner. A trunk on the upper signal layers
-runs from the pin to the centroid of the scheduler, and the tree is balanced
-from there, the macros' clock pins included, to at most 350 ps of insertion
-delay and 80 ps of skew. Starting the tree at the scheduler keeps the pick's
+runs from a buffer beside the pin to the centroid of the scheduler, and the
+tree is balanced from there to at most 350 ps of insertion delay and 80 ps of
+skew. The SRAM clock pins join the tree afterwards, each through a buffer of
+its own on a tree net whose arrival is nearest the median register's. Starting the tree at the scheduler keeps the pick's
 launch and capture flops on close branches, so little of the skew lands on
 the pick.
 
