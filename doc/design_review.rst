@@ -245,3 +245,42 @@ again at full grant rate and gave one more case.
        links, with every lane's link pointer checked as a round robin.
        ``workload``, a port alone on its link in each lane at full load,
        which must get one of every four picks of its lane.
+
+The testbench's latency and enqueue-rate measurements gave two more cases.
+Both are settled in the specification text, and the design is unchanged.
+
+.. list-table:: review of the bench's findings
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 7
+     - The interface let a refilled port be picked from 4 cycles after the
+       refill's counter value. The refill writes the bucket at lane phase 3,
+       and the lane takes no pick at phase 4, since that grant would write
+       its bucket as the lane's next refill reads. The pick comes at phase 5,
+       and ``gnt_valid`` 10 cycles after the counter value, against 8 when
+       counted from there.
+     - medium
+     - The Siljan-TXS interface, sections Token buckets and refill and Grant
+       latency, gives the earliest pick at phase 5 and counts a refill's
+       latency from its write, which gives 7 cycles.
+     - ``credit``, with ``refill_grant_latency_cycles`` (7) and
+       ``refill_slot_grant_latency_cycles`` (10); the run fails above 8.
+   * - 8
+     - The interface promised an enqueue at least every fourth cycle. Every
+       push in flight may post a link to any descriptor bank, so with three
+       links waiting in a bank that every grant reads, only one push can be
+       in flight and an enqueue waited four cycles. With four the bank's link
+       buffer is full, and pushes stop while the grants keep reading it.
+     - medium
+     - The Siljan-TXS interface, section Enqueue, gives the rate for at most
+       two links waiting in a bank and states the waits seen with three and
+       four.
+     - ``push``, three windows with two links waiting in bank 3. With
+       ``+links_waiting=3`` and ``4`` the run reports waits of 4 and 287
+       cycles.

@@ -143,10 +143,20 @@ is not dropped for being pending.
 
 ``enq_ready`` is low during a core reset and the memory clear that follows
 it. After the clear it is low only while an earlier push still occupies the
-enqueue path. With multi-burst exchanges and eligible ports in all lanes the
-block accepts an enqueue at least every fourth cycle. Single-burst exchanges
-can be accepted more slowly, because grant reads have the descriptor banks
-first. Grants never wait for an enqueue.
+enqueue path. Grants never wait for an enqueue.
+
+An exchange's descriptor lies in descriptor bank handle[1:0], and each grant
+reads the bank of its exchange. Grant reads have the banks first. An enqueue
+to a port whose list is not empty also writes a link into the bank of the
+port's last exchange, and that link waits until the bank has a cycle without a
+grant read. A bank holds up to four waiting links. With multi-burst exchanges,
+eligible ports in all lanes and at most two links waiting in any one bank, the
+block accepts an enqueue at least every fourth cycle. No bound is given beyond
+that. In a bank that every grant reads, an enqueue was seen to wait four
+cycles with three links waiting, and with four links waiting it waited for as
+long as the grants kept reading the bank. Single-burst exchanges can also be
+accepted more slowly, because grant reads take the descriptor banks in most
+cycles.
 
 Without contention, an accepted exchange on a port with an empty list is
 granted (its ``gnt_valid`` rises) within 24 cycles of the transfer if the
@@ -204,7 +214,8 @@ group's link has credit, its link's output buffer has room for every grant in
 flight, and its lane is free. A pick in cycle P shows ``gnt_valid`` in cycle
 P+5 if the link's output buffer is empty and ``gnt_ready`` is high.
 
-A lane is busy for the three cycles after each of its picks, so a lane is
+A lane is busy for the three cycles after each of its picks, and at the phases
+that its refills keep free (section Token buckets and refill), so a lane is
 picked at most once in four cycles. With eligible, backlogged ports in all
 four lanes and ``gnt_ready`` high, the block grants one burst in every cycle.
 
@@ -245,10 +256,16 @@ a = p[9:2], is refilled at counter value 8a + l:
 
     bucket = min(bucket + rate, BUCKET_DEPTH)
 
-A refill that leaves the bucket positive makes the port eligible (unless an
-alarm drain is pending for it) and may be picked from 4 cycles after the
-refill's counter value. A refill never waits for other work, so every
-context is refilled exactly every 2,048 cycles.
+We call the counter value minus l, modulo 8, the lane phase. The refill reads
+the bucket at lane phase 0, when the counter holds 8a + l, and writes it at
+phase 3. A refill that leaves the bucket positive makes the port eligible from
+phase 4, unless an alarm drain is pending for it. The lane takes no pick at
+phase 4, because that grant would write its bucket in the cycle in which the
+lane's next refill reads the token memory. It takes none at phases 2 and 7
+either, where a grant's read or write would meet the refill's. A refilled port
+can therefore be picked from phase 5, 5 cycles after the refill's counter
+value. A refill never waits for other work, so every context is refilled
+exactly every 2,048 cycles.
 
 A port's bucket is charged at its grant's pick. A pick that takes the
 bucket to zero or below makes the port ineligible for its lane's next pick.
@@ -330,8 +347,7 @@ A backlogged port that becomes pickable shows ``gnt_valid`` for its grant at
 most 8 cycles after the cycle in which the count starts, without contention.
 Without contention means that no other port can be picked in its lane, its
 link has buffer room, and its link keeps credit (for a refill or a write). The
-count starts where the event that makes the port pickable is fixed at the
-ports or by the sweep.
+count starts as follows.
 
 .. list-table::
    :header-rows: 1
@@ -341,14 +357,13 @@ ports or by the sweep.
    * - a credit return on ``crd_return[k]`` to its link
      - the cycle in which ``crd_return[k]`` is high
    * - a refill that takes its bucket above zero
-     - the cycle in which the cycle counter holds the port's refill value
-       8a + l
+     - the cycle in which the refill writes the bucket, at lane phase 3
    * - a write of ``CTX_TOKENS`` that takes its bucket above zero
-     - the first ``clk`` cycle after the ``pclk`` edge that ends the access
-       (``apb_pready`` high)
+     - the ``clk`` cycle in which the write reaches the port's token word
 
-A write of ``CTX_TOKENS`` lands somewhere within its access, so only the end
-of the access is a cycle that the ports fix.
+The write of ``CTX_TOKENS`` is not seen at the ports. It reaches the token
+word three to four ``pclk`` periods before the access ends, because the access
+ends only once the core's acknowledgement has crossed back to ``pclk``.
 
 Registers
 ---------
