@@ -328,8 +328,9 @@ The refill sweep has a fixed schedule. A cycle counter starts at 0 when the
 clear after a core reset ends and counts modulo 2,048. Lane l refills context
 a with a token read at counter value 8a + l, and that slot has absolute
 priority. The refill adds the rate, limited by ``BUCKET_DEPTH``, and registers
-the eligibility outcome at the end of t+3 with its write, so the port may be
-picked from t+4. Every context is therefore refilled exactly every 2,048
+the eligibility outcome at the end of t+3 with its write. The port is
+eligible from t+4, but the lane's next refill blocks t+4, so its first pick
+comes at t+5. Every context is therefore refilled exactly every 2,048
 cycles, whatever the traffic. At 896 ports, contexts 224 to 255 do not
 exist and their slots stay idle.
 
@@ -342,8 +343,6 @@ cycle. For example, lane 1 refills context 5 at counter value 41 and writes
 at 44. Its picks at 37, 40 and 43 are blocked. A port of lane 1 that becomes
 pickable at 40 is picked at 41, reads at 42 and writes at 45, clear of both
 refill cycles. The refill alone therefore delays a grant by at most one cycle.
-Note that t+4 is blocked by the lane's next refill, so a port that a refill
-makes eligible is picked at t+5 at the earliest.
 
 When every lane is granted continuously, lane l is picked at counter values
 l + 1 modulo 4, and each lane's memory is busy in every cycle:
@@ -452,8 +451,10 @@ checked and posted meanwhile. ``enq_ready`` falls for one cycle after each
 transfer and rises again in the cycle after the exchange moves, so enqueues
 come at most every second cycle. A lane has a push slot every four cycles at
 full grant rate, and the exchange in the pin register moves in the cycle in
-which the one ahead of it starts its push, so the block accepts an enqueue at
-least every fourth cycle. A handle is busy from the cycle
+which the one ahead of it starts its push. While at most two links wait in
+one descriptor bank, the block therefore accepts an enqueue at least every
+fourth cycle (the interface specification, section Enqueue, gives what the
+bench measured with more). A handle is busy from the cycle
 after its transfer until the cycle in which its last burst first shows on
 ``gnt_valid``. Several links can show a last burst in one cycle, so the
 vector has one clear port per link.
