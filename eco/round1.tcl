@@ -44,8 +44,8 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
-set_routing_layers -signal M1-M7 -clock M5-M7
-set_global_routing_layer_adjustment M1-M7 0.25
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 
 set report [open $out_dir/round.txt w]
 puts $report [format "clk period %.1f ps" [get_property [get_clocks clk] period]]

@@ -32,8 +32,10 @@ export MACRO_PLACEMENT_TCL = $(HOOK_DIR)macro_place.tcl
 export TAPCELL_TCL = $(HOOK_DIR)tapcell.tcl
 export PDN_TCL = $(HOOK_DIR)pdn.tcl
 
-# routing layers: signals on M1 to M7, M8 and M9 carry power only
-export MIN_ROUTING_LAYER = M1
+# Routing layers: signals on M2 to M7 above the cells' own M1, M8 and M9 carry power only.
+# Router wires on M1 left short jogs over cell pins whose M1 then no longer matched the width
+# of the V0 cut below it (rule V0.M1.AUX.3).
+export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
