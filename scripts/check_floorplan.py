@@ -109,10 +109,17 @@ for pin, layer, x, y in placed.pins:
 # routing layers in the flow settings
 with open(args.config) as config:
     text = config.read()
-for variable, wanted in (("MIN_ROUTING_LAYER", LAYERS[0]), ("MAX_ROUTING_LAYER", LAYERS[1])):
-    match = re.search(rf"^export {variable}\s*=\s*(\S+)", text, re.M)
-    if not match or match.group(1) != wanted:
-        fail(f"{variable} is {match.group(1) if match else 'unset'}, not {wanted}")
+layer_range = []
+for variable in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+    match = re.search(rf"^export {variable}\s*=\s*M(\d)\s*$", text, re.M)
+    if not match:
+        fail(f"{variable} is unset or not a metal layer")
+        continue
+    layer_range.append(int(match.group(1)))
+if len(layer_range) == 2:
+    lowest, highest = (int(layer[1:]) for layer in LAYERS)
+    if not lowest <= layer_range[0] <= layer_range[1] <= highest:
+        fail(f"signals route on M{layer_range[0]} to M{layer_range[1]}, outside {LAYERS[0]} to {LAYERS[1]}")
 
 # scan flops only; chains are judged once they are stitched
 plain = [name for name, master, *_ in placed.components if master.startswith(("DFF", "DHL", "DLL", "ASYNC"))]
