@@ -1,10 +1,13 @@
 # A buffer at every signal port that lost its own to timing repair (an inverter serves too)
 #
 # Repair removes port buffers where that gains slack (gnt_ready[2] lost its one), but each
-# port that switches needs a buffer of its own between the pin and the logic.
+# port that switches needs a buffer of its own between the pin and the logic. The buffer is a
+# BUFx4f because it drives the port's whole net: a BUFx2 on scan_mode, whose loads lie up to
+# 170 um from the pin, came out at 342 ps of slew at SS against the 320 ps limit, and no later
+# repair saw the net over its margin.
 
 set block [ord::get_db_block]
-set port_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_cell [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set mended 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
