@@ -188,10 +188,13 @@ signoff-scripts: $(FINAL)
 	exit $$status
 
 # Sign-off of both revisions: the command on the base and then on the 850 MHz revision, each
-# followed by the own checks of its routed layout; every one of them must pass.
+# followed by the own checks of its routed layout; every one of them must pass. SIGNOFF_ARGS
+# passes options to the command, such as --record after a change that moves its figures, or
+# --release.
+SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds eco
 	status=0; \
-	signoff run -j $(NUM_CORES) --out build/signoff/siljan_txs signoff/siljan_txs.toml || status=1; \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/siljan_txs signoff/siljan_txs.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-eco850 || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts REVISION=eco850 || status=1; \

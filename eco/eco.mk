@@ -51,7 +51,7 @@ $(ECO_BUILD)/design.json: design.json eco/design_850.patch
 	patch -s -p1 -d $(@D) < eco/design_850.patch
 
 signoff-eco850: $(ECO_BUILD)/final/6_final.gds $(ECO_BUILD)/design.json
-	signoff run -j $(NUM_CORES) --out build/signoff/siljan_txs-eco850 $(ECO_CONFIG); \
+	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/siljan_txs-eco850 $(ECO_CONFIG); \
 	  status=$$?; $(MAKE) --no-print-directory eco-cells || status=1; \
 	  $(MAKE) --no-print-directory eco-equiv || status=1; exit $$status
 
