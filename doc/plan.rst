@@ -928,7 +928,9 @@ wires. The east edge is the tightest. Above the descriptor row it has 41 to
 0.2 um, or every three to four M4 tracks. If the pins do not fit there, they
 can spread over the row on M6, which the macros do not block.
 
-Signals and clocks route on M1 to M7, and M8 and M9 carry only power.
+Signals and clocks route on M2 to M7 above the cells' own M1, and M8 and M9
+carry only power. Router wires on M1 made short jogs over cell pins that broke
+the kit's rule that a V0 cut matches the width of the M1 above it.
 
 The clock enters on the west edge at the south-west corner. A trunk on the upper signal layers
 runs from a buffer beside the pin to the centroid of the scheduler, and the

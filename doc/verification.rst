@@ -170,8 +170,10 @@ Runs
        -1 while the port's second burst waits.
      - R1, R9
 
-R14's second run, at ``NUM_PORTS`` = 640, needs a parameter that the bench
-does not set, and is not run.
+The same twelve runs also pass at both ends of the accepted range, 640 and
+1,024 ports (R14). ``scripts/bench.sh --num-ports N`` builds the bench at that
+size, and ``make bench-range`` runs both sizes in the test command. Sign-off's
+bench runs at the built 896.
 
 Figures
 -------
