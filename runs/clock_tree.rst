@@ -197,11 +197,37 @@ violations from the router, the global route has no overflow, and the floorplan 
 The design has 58,077 cells (59,666 in the base), of which 500 are clock buffers and 2,947 hold
 buffers (4,275 in the base), over 7,905 um2 of cell area (8,005 um2 in the base).
 
+The frozen base
+---------------
+
+The next base build (run 10) kept these clock scripts and changed two things around them:
+signals route from M2 up, and the port buffers that the flow puts back after repair are
+BUFx4f cells (``runs/release_1_0.rst`` gives the reasons). The tree builder then met other
+routes and loads, and ``make check-clock`` on that routed layout, which ``make signoff``
+built from a clean checkout at commit ``0fcc853``, reads as follows.
+
+.. list-table:: clk, run 10, routed and extracted, without derates
+   :header-rows: 1
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+   * - SS
+     - 327.9
+     - 62.8
+   * - TT
+     - 248.6
+     - 46.9
+   * - FF
+     - 203.1
+     - 38.5
+
+Insertion at SS keeps 22.1 ps from the limit and skew 17.2 ps. The latest pin is a register of
+the backlog vector, and the earliest the lane 0 list SRAM (265.0 ps at SS). The ECO
+round of the 850 MHz revision made no edit, so the revision's tree is this one.
+
 What is left
 ------------
-
-Only sign-off's ``slack`` check and the own floorplan and clock checks ran on run 9. The whole
-sign-off, with ``drc``, ``clocks`` and ``electrical``, waits for the next base build.
 
 The early SRAMs now set the skew at SS. The lane 2 list SRAM is clocked 72.6 ps before the
 latest register, so skew has 7 ps of room where insertion has 25 ps. The SRAM buffers also
