@@ -163,8 +163,9 @@ its 3%.
 
 The macros are counted at 3 mW for each ``fakeram7_256x32``, 5 mW for each
 ``fakeram_256x64`` and 8 mW for each ``fakeram_256x128``, 64 mW for the
-twelve. The standard cells' power comes from the sustained workload run of the
-testbench and is not measured yet.
+twelve. On the testbench's sustained workload at TT the whole block draws 104.2 mW at
+820 MHz and 105.7 mW at 850 MHz, the macros included, and the static drop is at most 2.04%
+of the supply (run record Sign-off of both revisions and release 1.0).
 
 Hand-off views
 --------------
@@ -269,9 +270,9 @@ Clock insertion
 Port budgets count from the mean arrival of ``clk`` at the block's port
 registers. The transmit engines' registers must therefore be clocked that
 much later than the block's ``clk`` pin, and so must the MACs' and the command
-engine's. The figures below come from ``make check-clock`` on the base layout
-of the whole sign-off run (run record Whole sign-off of the frozen RTL),
-without derates.
+engine's. The figures below come from ``make check-clock`` on the routed base of the
+release (run record Sign-off of both revisions and release 1.0), without derates. The
+850 MHz revision has the same tree and the same figures, since its ECO round made no edit.
 
 .. list-table::
    :header-rows: 1
@@ -282,26 +283,24 @@ without derates.
      - Insertion delay
      - Skew
    * - SS
-     - 310.6 to 335.0 ps
-     - 302.2 to 347.6 ps
-     - 347.6 ps
-     - 45.5 ps
+     - 299.4 to 327.9 ps
+     - 265.0 to 293.3 ps
+     - 327.9 ps
+     - 62.8 ps
    * - TT
-     - 226.2 to 250.3 ps
-     - 227.1 to 261.2 ps
-     - 261.2 ps
-     - 35.0 ps
+     - 220.9 to 248.6 ps
+     - 201.7 to 223.4 ps
+     - 248.6 ps
+     - 46.9 ps
    * - FF
-     - 177.1 to 202.3 ps
-     - 184.6 to 212.5 ps
-     - 212.5 ps
-     - 35.3 ps
+     - 174.7 to 203.1 ps
+     - 164.5 to 183.2 ps
+     - 203.1 ps
+     - 38.5 ps
 
-**These figures hold for that layout only.** If the base's tree is rebuilt,
-take them again from ``make check-clock`` on the final layout, and likewise
-for the 850 MHz revision, whose ECO keeps the tree in place. The timing models
-always carry the tree of the layout that they were written from, in their
-clock tree arcs on ``clk`` and ``pclk``.
+Sign-off's mean arrival at the port registers is 304 ps at SS, 228 ps at TT and 185 ps at
+FF, with 19 ps of port skew. The timing models carry the tree of the layout that they were
+written from, in their clock tree arcs on ``clk`` and ``pclk``.
 
 Supply
 ~~~~~~
@@ -375,29 +374,41 @@ twelve SRAMs, and the ``func`` SDC must have the revision's period.
      - Base
      - 850 MHz revision
    * - signal pins in the LEF
-     - 503
-     - not built yet
+     - 503 (south 18, west 183, east 264, north 38)
+     - 503, the same
    * - setup and hold arcs, each model
      - 196 and 193
-     - not built yet
+     - 196 and 193
    * - clock-to-output arcs, each model
      - 608 (early and late for 304 outputs)
-     - not built yet
+     - 608
    * - ``clk`` to output at 10 fF, SS
-     - 460 to 655 ps (``gnt_valid[0]`` 571 ps)
-     - not built yet
+     - 463.1 to 644.7 ps
+     - 463.1 to 644.7 ps
    * - ``clk`` to output at 10 fF, FF
-     - 257 to 357 ps (``gnt_valid[0]`` 312 ps)
-     - not built yet
+     - 264.1 to 353.4 ps
+     - 264.1 to 353.4 ps
    * - ``clk`` tree in the model, latest, SS and FF
-     - 339 and 210 ps
-     - not built yet
-   * - worst slack in the model sessions, setup at SS and hold at FF
-     - +87.0 and +12.8 ps (sign-off +90.1 and +12.8 ps)
-     - not built yet
+     - 337.3 and 207.3 ps
+     - 337.3 and 207.3 ps
+   * - worst slack in the model sessions, setup at SS
+     - +97.9 ps at 1,219.5 ps (sign-off +89.1 ps)
+     - +54.9 ps at 1,176.5 ps (sign-off +55.4 ps)
+   * - worst hold slack in the model sessions, FF
+     - -7.8 ps (sign-off +9.6 ps)
+     - -7.8 ps (sign-off +9.6 ps)
    * - nets in the SPEF
-     - 60,891
-     - not built yet
-   * - time for ``make views``
-     - 70 to 80 s on two threads, 59 s with ``make -j2 VIEW_THREADS=1``
-     - not built yet
+     - 59,617
+     - 59,617
+   * - ``func`` SDC period of ``clk``
+     - 1,219.5 ps
+     - 1,176.5 ps
+
+The figures come from ``make views`` and ``make views REVISION=eco850`` on the clean
+checkout of the release (commit ``17e32ce``), about 80 s each on two threads. The models
+are written from the ``func`` SDC without its driving cells, so the sessions that write
+them see ideal input edges. The worst hold paths there start at input ports:
+``scan_in[3]`` into a scan input reads -7.8 ps, and two ``enq_data`` bits into the
+exchange register -1.6 ps. Sign-off, with the specified BUFx2 driver on every input, reads
++9.6 ps. The chip's drivers of these inputs must therefore be no faster than a BUFx2, or
+the top-level hold check of the model's input arcs will show the miss.
