@@ -836,6 +836,12 @@ is fixed at a die of 225.527 x 140.954 um (31,789 um2) and a core of
 freeze on, an RTL change needs a reason from a report, a review or a failing
 test.
 
+The netlist was frozen at commit ``0fcc853``, with the same RTL and 50,128
+synthesized cells, 58,393 of them placed in the routed base. The routed
+database that ``make`` builds from that commit is the start of the ECO rounds.
+From the netlist freeze on, the base's RTL, constraints and layout scripts
+stay as they are, so that ``make`` rebuilds the same database.
+
 Every macro has its pins on one vertical edge, on M4, and blocks M1 to M4
 over its whole area. Each pin edge faces its logic across a channel of at
 least 10 um that no other pin edge uses. A lane tile is the token macro, its
@@ -966,4 +972,5 @@ flops. So the base is placed and repaired on every ``clk`` path against the
 Before the netlist is frozen, the flow reports the paths that still fail at
 850 MHz and checks that their repair fits in 3% of the cells. The ECO rounds
 are scripts on the routed base database, each proved equivalent to the frozen
-netlist and signed off as ``eco850``.
+netlist and signed off as ``eco850``. Its first round found no ``clk`` path
+failing at 1,176.5 ps on the frozen base and made no edit.
