@@ -837,7 +837,7 @@ freeze on, an RTL change needs a reason from a report, a review or a failing
 test.
 
 The netlist was frozen at commit ``0fcc853``, with the same RTL and 50,128
-synthesized cells, 58,393 of them placed in the routed base. The routed
+synthesized cells and 58,393 placed cells in the routed base. The routed
 database that ``make`` builds from that commit is the start of the ECO rounds.
 From the netlist freeze on, the base's RTL, constraints and layout scripts
 stay as they are, so that ``make`` rebuilds the same database.
