@@ -348,6 +348,12 @@ for a port at or above ``NUM_PORTS`` is seen through ``ENQ_DROPS``,
 read through the interface, so a drop that still wrote its token or list
 word would go unseen.
 
+The reference model lets a port that a refill makes eligible be picked from
+t+4, one cycle earlier than the design, which blocks t+4 for the lane's next
+refill (the interface specification, section Token buckets and refill). The
+bench therefore does not check that block itself. The credit run's refill
+figure measures its effect, 7 cycles from the refill's write to the grant.
+
 Six mutants of an earlier bench, four of the sign-off draw and two of the
 control draw, passed every run. Each now has a case of its own, and the
 mutant check of sign-off run ``h_bench`` (``build/signoff/h_bench``) catches
