@@ -112,3 +112,34 @@ is the detailed router's count and sign-off's ``drc`` check.
      - 0 (router only)
      - 7,905 cells, 31,783 core
      - ``clock_tree.rst``
+   * - 10
+     - frozen netlist (``0fcc853``), 50,128 cells; signals from M2, BUFx4f port buffers;
+       ``make signoff`` from a clean checkout
+     - GDS, whole sign-off, both modes
+     - +89.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,890 cells, 31,783 core
+     - ``release_1_0.rst``
+   * - 11
+     - 850 MHz revision: ECO round 1 on run 10's database, 0 edits
+     - GDS, whole sign-off at 1,176.5 ps, both modes
+     - +55.4 (at 1,176.5 ps)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,890 cells, 31,783 core
+     - ``eco850_round1.rst``, ``release_1_0.rst``
+   * - 12
+     - release 1.0 (``17e32ce``), both revisions on the layouts of runs 10 and 11
+     - sign-off with the release bars
+     - +89.1 and +55.4
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,890 cells, 31,783 core
+     - ``release_1_0.rst``
