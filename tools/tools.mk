@@ -3,6 +3,8 @@
 # synthesis
 SYNTH_EXE ?= gatesyn
 SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
+# the line of the synthesis log that gives the netlist's cells, area and worst slack
+SYNTH_SUMMARY = grep -h "FLOW-040"
 
 # place and route (OpenROAD's commands, through the stock flow)
 PNR_EXE ?= $(shell command -v laypnr)
