@@ -55,7 +55,7 @@ $(RTL_LIST): $(STAMPS)/synth.hash
 $(BUILD)/synth/siljan_txs.v: $(STAMPS)/synth.hash $(RTL_LIST)
 	@mkdir -p $(@D)
 	$(SYNTH_CMD) $(RTL_LIST) $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	grep -h "FLOW-040" $(BUILD)/synth/synth.log
+	$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 
 $(RESULTS)/1_synth.odb: $(BUILD)/synth/siljan_txs.v
 	@mkdir -p $(RESULTS)
@@ -156,7 +156,7 @@ check-clock: $(FINAL)
 	@mkdir -p $(CLOCK)
 	for corner in SS TT FF; do \
 	  DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/6_final.spef CORNER=$$corner OUT_FILE=$(CLOCK)/$$corner.txt \
-	    openroad -exit scripts/clock_tree.tcl > $(CLOCK)/$$corner.log 2>&1; status=$$?; \
+	    $(PNR_EXE) -exit scripts/clock_tree.tcl > $(CLOCK)/$$corner.log 2>&1; status=$$?; \
 	  cat $(CLOCK)/$$corner.txt 2>/dev/null; grep -h "FAIL\|Error" $(CLOCK)/$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
 	done
@@ -221,7 +221,7 @@ bench-range:
 # final netlist with one scan input tied low
 test-layout-checks: $(CHECKS)/place.ok check-scan-final $(SCAN)/cells.v
 	! DEF_FILE=$(CHECKS)/siljan_txs.placed.def CORNER=SS OUT_FILE=$(CLOCK)/untreed.txt \
-	  openroad -exit scripts/clock_tree.tcl > $(CLOCK)/untreed.log 2>&1
+	  $(PNR_EXE) -exit scripts/clock_tree.tcl > $(CLOCK)/untreed.log 2>&1
 	grep -h FAIL $(CLOCK)/untreed.log
 	python3 scripts/break_chain.py $(RESULTS)/6_final.v $(SCAN)/broken.v
 	! $(SCAN_SIM) scripts/scan_shift_tb.sv $(SCAN)/broken.v $(SCAN)/cells.v $(SRAM_MODELS) \
