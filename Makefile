@@ -151,11 +151,16 @@ SCAN := $(REVISION_BUILD)/scan
 CLOCK := $(REVISION_BUILD)/clock
 SRAM_MODELS := $(foreach m,fakeram_256x64 fakeram_256x128 fakeram7_256x32,$(FLOW_HOME)/platforms/asap7/verilog/$(m).v)
 
-# skew and insertion delay of clk at each corner, on the flow's extracted parasitics
-check-clock: $(FINAL)
-	@mkdir -p $(CLOCK)
+# skew and insertion delay of clk at each corner, on parasitics extracted as sign-off does, so
+# that every revision is measured alike
+$(CLOCK)/layout.spef: $(FINAL) flow/view_parasitics.tcl scripts/read_layout.tcl
+	@mkdir -p $(@D)
+	DEF_FILE=$(FINAL_DEF) SPEF_FILE=$@ openroad -threads 4 -exit flow/view_parasitics.tcl > $@.log 2>&1 \
+	  || { tail -5 $@.log; exit 1; }
+
+check-clock: $(CLOCK)/layout.spef
 	for corner in SS TT FF; do \
-	  DEF_FILE=$(FINAL_DEF) SPEF_FILE=$(FINAL_DIR)/6_final.spef CORNER=$$corner OUT_FILE=$(CLOCK)/$$corner.txt \
+	  DEF_FILE=$(FINAL_DEF) SPEF_FILE=$< CORNER=$$corner OUT_FILE=$(CLOCK)/$$corner.txt \
 	    $(PNR_EXE) -exit scripts/clock_tree.tcl > $(CLOCK)/$$corner.log 2>&1; status=$$?; \
 	  cat $(CLOCK)/$$corner.txt 2>/dev/null; grep -h "FAIL\|Error" $(CLOCK)/$$corner.log; \
 	  [ $$status -eq 0 ] || exit 1; \
@@ -187,17 +192,21 @@ signoff-scripts: $(FINAL)
 	  RESET_DIR=$(REVISION_BUILD)/reset_check || status=1; \
 	exit $$status
 
-# Sign-off of both revisions: the command on the base and then on the 850 MHz revision, each
-# followed by the own checks of its routed layout; every one of them must pass. SIGNOFF_ARGS
-# passes options to the command, such as --record after a change that moves its figures, or
-# --release.
+# Sign-off of the three revisions: the command on the base, then on the 850 and 900 MHz
+# revisions, each followed by the own checks of its routed layout, and last the ECO routing
+# trial's frozen check; every one of them must pass.
+# SIGNOFF_ARGS passes options to the command, such as --record after a change that moves its
+# figures, or --release.
 SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds eco
 	status=0; \
 	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/siljan_txs signoff/siljan_txs.toml || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	$(MAKE) --no-print-directory signoff-eco850 || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts REVISION=eco850 || status=1; \
+	for revision in $(ECO_REVISIONS); do \
+	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \
+	  $(MAKE) --no-print-directory signoff-scripts REVISION=$$revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory signoff-eco-trial || status=1; \
 	exit $$status
 
 # each own check must fail on its bad input

@@ -1,4 +1,4 @@
-# Hand-off views of a routed revision: make views, or make views REVISION=eco850
+# Hand-off views of a routed revision: make views, or make views REVISION=eco850 (or eco900)
 #
 # Each revision's views come from its own routed database (FINAL_DIR of the Makefile) at its
 # own period, and land in build/views/REVISION. Parasitics are extracted from the DEF as
@@ -8,10 +8,10 @@ VIEW_THREADS ?= 2
 
 ifeq ($(REVISION),base)
 VIEW_PERIOD_PS := 1219.5
-else ifeq ($(REVISION),eco850)
-VIEW_PERIOD_PS := 1176.5
+else ifneq ($($(REVISION)_PERIOD_PS),)
+VIEW_PERIOD_PS := $($(REVISION)_PERIOD_PS)
 else
-$(error REVISION is $(REVISION); the revisions are base and eco850)
+$(error REVISION is $(REVISION); the revisions are base $(ECO_REVISIONS))
 endif
 
 VIEW_SOURCE := $(FINAL_DIR)

@@ -9,12 +9,8 @@ variant = "trial"
 synth = "build/flow/synth/siljan_txs.v"
 def = "build/eco_trial/trial/6_final.def"
 
-# The figure counts every net whose wires differ from the base's, touched nets included. The
-# trial routes 46 touched nets, so any other net rewired would show above that.
-[[goal]]
-figure = "nets_rerouted"
-max = 46
-
+# Only the frozen check runs on the trial. Its nets_rerouted figure is held to the trial's
+# touched nets by scripts/rerouted_nets.py.
 # Legalization shifts four of the resized cells by a site or a row.
 [frozen]
 start = "build/eco_trial/base/6_final.def"
