@@ -12,7 +12,8 @@ credit is not picked.
 
 The block is one flat level, ``siljan_txs``, of about 50,000 cells and twelve
 single-port SRAM macros in ASAP7. We sign it off at 820 MHz as the base
-revision and bring it to 850 MHz by a timing ECO on the routed base. The
+revision and bring it to 850 MHz, and then to 900 MHz, by timing ECOs on the
+routed base. The
 Siljan-TXS interface specifies everything that is seen at the ports and
 registers. This plan describes how the block is built, placed and clocked, and
 derives its main sizes and margins. The number of remote ports is the
@@ -974,3 +975,12 @@ Before the netlist is frozen, the flow reports the paths that still fail at
 are scripts on the routed base database, each proved equivalent to the frozen
 netlist and signed off as ``eco850``. Its first round found no ``clk`` path
 failing at 1,176.5 ps on the frozen base and made no edit.
+
+The 900 MHz revision (1,111.1 ps) is made the same way from the same frozen
+base, with the same limits, and signed off as ``eco900``. Its rounds time the
+layout on parasitics extracted as sign-off extracts them. A Vt swap keeps a
+cell's footprint and pins, so a round tries swaps first and resizes cells or
+adds buffers only where swaps fall short. Only the nets of cells that a round
+adds, resizes or moves are routed again. Every other net keeps its wires, the
+clock nets above all, so the clock tree's arrivals stay as signed off. Its
+first round swapped ten cells and routed nothing.

@@ -391,6 +391,15 @@ all six, with 30 of 30 and 20 of 20 caught in all.
      - three groups in every (link, lane) pair
      - fairness
 
+The 900 MHz revision's sign-off draws its own mutants, and one of its control draw survives:
+``txs_token_lane.sv:359``, lane 2's ``access_write`` stuck at 1, so that every context
+access in that lane writes. A read then also writes into the field that it reads the APB
+write data that came with the read transfer. The bench catches 19 of the 20 in that draw and
+30 of 30 in the other, above both bars. The bench and the reference model are held unchanged
+for that revision, so the case that would catch it is not yet written: a read of a lane 2
+context field with write data on the bus that differs from the field, followed by a second
+read of that field.
+
 The scan-mode case drives ``scan_mode`` but keeps ``scan_en`` low, so the
 netlist's chains never shift and the same case holds at gate level.
 

@@ -1,4 +1,4 @@
-# Siljan-TXS sign-off, shared by the base and the 850 MHz revision
+# Siljan-TXS sign-off, shared by the base and the 850 and 900 MHz revisions
 
 [[macro]]
 name = "fakeram_256x64"
