@@ -11,8 +11,8 @@ them.
 Clocks
 ------
 
-``clk`` is the core clock, 820 MHz in the base revision and 850 MHz in the
-faster one. ``pclk`` is the APB clock at 100 MHz and may have any phase or
+``clk`` is the core clock, 820 MHz in the base revision, 850 MHz and 900 MHz
+in the two faster ones. ``pclk`` is the APB clock at 100 MHz and may have any phase or
 frequency relation to ``clk``, since every crossing inside the block is
 synchronized. ``clk`` enters on the west edge near the south-west corner,
 and ``pclk`` sits with the APB pins on the west edge.
@@ -64,7 +64,7 @@ After a core reset, firmware brings the block up in this order:
 Enqueues can start as soon as ``enq_ready`` is high, and exchanges wait until
 their port is eligible and their link is enabled. Rates count in bytes per
 sweep of 2,048 ``clk`` cycles, so the same register value gives 3.7% more
-bytes per second in the 850 MHz revision.
+bytes per second in the 850 MHz revision and 9.8% more in the 900 MHz one.
 
 Link credit
 -----------
@@ -112,24 +112,30 @@ and 10 fF on each output.
      - Outside share
      - At 820 MHz
      - At 850 MHz
+     - At 900 MHz
    * - enqueue (``enq_*``)
      - 45%
      - 549 ps
      - 529 ps
+     - 500 ps
    * - events (``evt_*``)
      - 40%
      - 488 ps
      - 471 ps
+     - 444 ps
    * - credit returns (``crd_return``)
      - 55%
      - 671 ps
      - 647 ps
+     - 611 ps
    * - grants (``gnt_*``)
      - 50%
      - 610 ps
      - 588 ps
+     - 556 ps
    * - APB (``apb_*``), of ``pclk``
      - 40%
+     - 4,000 ps
      - 4,000 ps
      - 4,000 ps
 
@@ -164,17 +170,18 @@ its 3%.
 The macros are counted at 3 mW for each ``fakeram7_256x32``, 5 mW for each
 ``fakeram_256x64`` and 8 mW for each ``fakeram_256x128``, 64 mW for the
 twelve. On the testbench's sustained workload at TT the whole block draws 104.2 mW at
-820 MHz and 105.7 mW at 850 MHz, the macros included, and the static drop is at most 2.04%
-of the supply (run record Sign-off of both revisions and release 1.0).
+820 MHz, 105.7 mW at 850 MHz and 107.9 mW at 900 MHz, the macros included, and the static
+drop is at most 2.08% of the supply (run records Sign-off of both revisions and release 1.0,
+and Release 1.1).
 
 Hand-off views
 --------------
 
-The chip takes Siljan-TXS as a hard macro in either revision. ``make views``
+The chip takes Siljan-TXS as a hard macro in any revision. ``make views``
 builds the views of the 820 MHz base from its routed database, and
-``make views REVISION=eco850`` those of the 850 MHz revision from the ECO's
-database. They land in ``build/views/base`` and ``build/views/eco850`` and
-are not committed. Each build ends with a check of the views against the
+``make views REVISION=eco850`` or ``REVISION=eco900`` those of the 850 MHz or
+900 MHz revision from its ECO's database. They land in ``build/views/REVISION``
+and are not committed. Each build ends with a check of the views against the
 routed layout and against each other.
 
 .. list-table::
@@ -203,8 +210,8 @@ routed layout and against each other.
    * - SDC
      - ``siljan_txs_func.sdc``, ``siljan_txs_shift.sdc``
      - the constraints of both modes as read on the routed layout, written
-       out whole, with ``clk`` at 1,219.5 ps in the base and 1,176.5 ps in
-       the 850 MHz revision
+       out whole, with ``clk`` at 1,219.5 ps in the base, 1,176.5 ps in the
+       850 MHz revision and 1,111.1 ps in the 900 MHz one
 
 The kit ships no layout for its SRAM macros, so their twelve cells in the GDS
 are empty, and the chip's GDS merge must allow that.
@@ -270,9 +277,12 @@ Clock insertion
 Port budgets count from the mean arrival of ``clk`` at the block's port
 registers. The transmit engines' registers must therefore be clocked that
 much later than the block's ``clk`` pin, and so must the MACs' and the command
-engine's. The figures below come from ``make check-clock`` on the routed base of the
-release (run record Sign-off of both revisions and release 1.0), without derates. The
-850 MHz revision has the same tree and the same figures, since its ECO round made no edit.
+engine's. The figures below come from ``make check-clock`` on the routed layouts of
+release 1.1, without derates, on parasitics extracted as sign-off extracts them (run record
+Release 1.1). All three revisions give the same figures: the 850 MHz round made no edit, and
+the 900 MHz round swapped the Vt of ten data-path cells and left every wire, clock wires
+included, as it was. Release 1.0 read these figures on the flow's own extraction, which gave
+327.9 ps of insertion and 62.8 ps of skew at SS.
 
 .. list-table::
    :header-rows: 1
@@ -283,23 +293,23 @@ release (run record Sign-off of both revisions and release 1.0), without derates
      - Insertion delay
      - Skew
    * - SS
-     - 299.4 to 327.9 ps
-     - 265.0 to 293.3 ps
-     - 327.9 ps
-     - 62.8 ps
+     - 300.9 to 330.5 ps
+     - 268.4 to 296.6 ps
+     - 330.5 ps
+     - 62.1 ps
    * - TT
-     - 220.9 to 248.6 ps
-     - 201.7 to 223.4 ps
-     - 248.6 ps
-     - 46.9 ps
+     - 220.8 to 251.3 ps
+     - 202.7 to 226.6 ps
+     - 251.3 ps
+     - 48.5 ps
    * - FF
-     - 174.7 to 203.1 ps
-     - 164.5 to 183.2 ps
-     - 203.1 ps
-     - 38.5 ps
+     - 174.9 to 205.7 ps
+     - 165.6 to 186.2 ps
+     - 205.7 ps
+     - 40.1 ps
 
 Sign-off's mean arrival at the port registers is 304 ps at SS, 228 ps at TT and 185 ps at
-FF, with 19 ps of port skew. The timing models carry the tree of the layout that they were
+FF in every revision, with 19 ps of port skew. The timing models carry the tree of the layout that they were
 written from, in their clock tree arcs on ``clk`` and ``pclk``.
 
 Supply
@@ -373,42 +383,59 @@ twelve SRAMs, and the ``func`` SDC must have the revision's period.
    * - Figure
      - Base
      - 850 MHz revision
+     - 900 MHz revision
    * - signal pins in the LEF
      - 503 (south 18, west 183, east 264, north 38)
      - 503, the same
+     - 503, the same
    * - setup and hold arcs, each model
+     - 196 and 193
      - 196 and 193
      - 196 and 193
    * - clock-to-output arcs, each model
      - 608 (early and late for 304 outputs)
      - 608
+     - 608
    * - ``clk`` to output at 10 fF, SS
+     - 463.1 to 644.7 ps
      - 463.1 to 644.7 ps
      - 463.1 to 644.7 ps
    * - ``clk`` to output at 10 fF, FF
      - 264.1 to 353.4 ps
      - 264.1 to 353.4 ps
+     - 264.1 to 353.4 ps
    * - ``clk`` tree in the model, latest, SS and FF
+     - 337.3 and 207.3 ps
      - 337.3 and 207.3 ps
      - 337.3 and 207.3 ps
    * - worst slack in the model sessions, setup at SS
      - +97.9 ps at 1,219.5 ps (sign-off +89.1 ps)
      - +54.9 ps at 1,176.5 ps (sign-off +55.4 ps)
+     - +6.1 ps at 1,111.1 ps (sign-off +6.1 ps)
    * - worst hold slack in the model sessions, FF
      - -7.8 ps (sign-off +9.6 ps)
      - -7.8 ps (sign-off +9.6 ps)
+     - -7.8 ps (sign-off +9.6 ps)
+   * - SLVT cells
+     - 0
+     - 0
+     - 5 of 58,393 (0.01%)
    * - nets in the SPEF
+     - 59,617
      - 59,617
      - 59,617
    * - ``func`` SDC period of ``clk``
      - 1,219.5 ps
      - 1,176.5 ps
+     - 1,111.1 ps
 
-The figures come from ``make views`` and ``make views REVISION=eco850`` on the clean
-checkout of the release (commit ``17e32ce``), about 80 s each on two threads. The models
-are written from the ``func`` SDC without its driving cells, so the sessions that write
-them see ideal input edges. The worst hold paths there start at input ports:
-``scan_in[3]`` into a scan input reads -7.8 ps, and two ``enq_data`` bits into the
-exchange register -1.6 ps. Sign-off, with the specified BUFx2 driver on every input, reads
-+9.6 ps. The chip's drivers of these inputs must therefore be no faster than a BUFx2, or
-the top-level hold check of the model's input arcs will show the miss.
+The base and 850 MHz figures come from ``make views`` and ``make views REVISION=eco850`` on
+the clean checkout of release 1.0 (commit ``17e32ce``), about 80 s each on two threads, and
+the 900 MHz figures from ``make views REVISION=eco900`` at commit ``2f6af70``, whose layout
+is the one of release 1.1. Its models show the same input hold as the others'. The models
+are written from the ``func`` SDC without its driving cells, so the sessions that write them
+see ideal input edges. The worst hold paths there start at input ports: ``scan_in[3]`` into
+a scan input reads -7.8 ps, and two ``enq_data`` bits into the exchange register -1.6 ps.
+Sign-off, with the specified BUFx2 driver on every input, reads +9.6 ps. The chip's drivers
+of these inputs must therefore be no faster than a BUFx2, or the top-level hold check of the
+model's input arcs will show the miss.

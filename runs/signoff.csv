@@ -59,3 +59,33 @@ siljan_txs-eco850,setup_slack_ns,0.055364
 siljan_txs-eco850,synth_cells,50128
 siljan_txs-eco850,timed_endpoints,38200
 siljan_txs-eco850,wire_length_um,536579
+siljan_txs-eco900,bench_alarm_clear_cycles,3
+siljan_txs-eco900,bench_credit_grant_latency_cycles,8
+siljan_txs-eco900,bench_cycles,24912
+siljan_txs-eco900,bench_enqueue_grant_latency_cycles,16
+siljan_txs-eco900,bench_enqueue_wait_max_cycles,3
+siljan_txs-eco900,bench_grant_latency_cycles,8
+siljan_txs-eco900,bench_grant_rate_pct,100
+siljan_txs-eco900,bench_mixed_enqueue_rate_pct,4.7
+siljan_txs-eco900,bench_one_link_grant_rate_pct,100
+siljan_txs-eco900,bench_one_link_random_ready_use_pct,99.8
+siljan_txs-eco900,bench_refill_grant_latency_cycles,7
+siljan_txs-eco900,bench_refill_interval_cycles,2048
+siljan_txs-eco900,bench_refill_interval_idle_lane_cycles,2048
+siljan_txs-eco900,bench_refill_slot_grant_latency_cycles,10
+siljan_txs-eco900,bench_single_burst_enqueue_rate_pct,27.6
+siljan_txs-eco900,bench_single_burst_grant_rate_pct,100
+siljan_txs-eco900,bench_write_grant_latency_cycles,6
+siljan_txs-eco900,cell_area_um2,7889.76
+siljan_txs-eco900,core_area_um2,31782.5
+siljan_txs-eco900,die_area_um2,31788.9
+siljan_txs-eco900,excepted_endpoints,1480
+siljan_txs-eco900,exceptions,16
+siljan_txs-eco900,hold_slack_ns,0.009635
+siljan_txs-eco900,max_delays_ns,11.1111
+siljan_txs-eco900,period_ns,1.1111
+siljan_txs-eco900,power_mw,107.915
+siljan_txs-eco900,setup_slack_ns,0.006119
+siljan_txs-eco900,synth_cells,50128
+siljan_txs-eco900,timed_endpoints,38200
+siljan_txs-eco900,wire_length_um,536579
