@@ -6,7 +6,7 @@ corner (FF), on wires estimated from the placement, before the clock tree. From 
 flow goes through the clock tree, global and detailed routing, fill and the GDS merge, and the
 figures are sign-off's, from its own extraction. The flow repairs at 1176.5 ps (850 MHz). WNS
 and TNS are read with the sign-off constraints at 1219.5 ps over all path groups of ``func``
-at SS, hold at FF. Overflow is the global router's, against the full track capacity, and DRC
+at SS, hold at FF, and for a revision at its own period. Overflow is the global router's, against the full track capacity, and DRC
 is the detailed router's count and sign-off's ``drc`` check.
 
 .. list-table::
@@ -143,3 +143,35 @@ is the detailed router's count and sign-off's ``drc`` check.
      - 0
      - 7,890 cells, 31,783 core
      - ``release_1_0.rst``
+   * - 13
+     - 900 MHz revision: ECO round 1 on run 10's database, 10 Vt swaps, in the working tree;
+       its layout equals that of ``2f6af70``
+     - GDS, whole sign-off at 1,111.1 ps, both modes
+     - +6.1 (at 1,111.1 ps; -10.0 before the round)
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,890 cells, 31,783 core
+     - ``eco900_round1.rst``
+   * - 14
+     - three revisions and the ECO routing trial, ``make signoff`` from a clean checkout
+       at ``2f6af70``
+     - GDS, whole sign-off of each revision, both modes
+     - +89.1, +55.4 and +6.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,890 cells, 31,783 core
+     - ``release_1_1.rst``
+   * - 15
+     - release 1.1 (``3b43e16``), the three revisions on the layouts of run 14
+     - sign-off with the release bars
+     - +89.1, +55.4 and +6.1
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 7,890 cells, 31,783 core
+     - ``release_1_1.rst``
