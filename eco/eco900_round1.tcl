@@ -36,20 +36,26 @@ foreach kind {added resized swapped removed} {
   set $kind [dict get $edits $kind]
 }
 
-# Only new and resized cells are legalized, with every other cell locked where it stands.
+# New buffers go to sites whose pins the router can reach past the held wires of other nets.
+# Resized cells are then legalized, with every other cell locked where it stands.
 set placed {}
 foreach name [concat $added $resized] {
   dict set placed $name 1
 }
+set legalized {}
+foreach name $resized {
+  dict set legalized $name 1
+}
 set moved {}
 if {[dict size $placed]} {
   remove_fillers
-  legalize_only $block $start_cells $placed
+  place_clear $block $added
+  legalize_only $block $start_cells $legalized
   fill_rows
   dict for {name state} $start_cells {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && ![string match FILLER* $name] && [$inst getLocation] ne [lindex $state 1]} {
-      if {![dict exists $placed $name]} {
+      if {![dict exists $legalized $name]} {
         error "legalization moved $name, which repair left as it was"
       }
       lappend moved $name

@@ -14,13 +14,10 @@ foreach vt {LVT RVT} {
 foreach sram {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
   read_liberty $lib_dir/$sram.lib
 }
+source eco/round_edits.tcl
 remove_fillers
 
-# start state of every cell
-set start_cells {}
-foreach inst [$block getInsts] {
-  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+set start_cells [start_state $block]
 
 # count items spread evenly over a sorted list
 proc spread {items count} {
@@ -103,119 +100,18 @@ foreach name [spread [lsort $data_nets] 3] {
   lappend added [$buffer getName] $name
 }
 
-# rows by their y, and the shapes and cells over each row
-set rows {}
-foreach row [$block getRows] {
-  lassign [$row getOrigin] x y
-  dict set rows $y $row
-}
-set height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set blocked {}
-set itr [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  $itr begin $wire
-  while {[$itr next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL" || [$via getName] ni {VIA12 VIA23}} {
-        continue
-      }
-    } elseif {[[$shape getTechLayer] getName] ne "M2"} {
-      continue
-    }
-    for {set y [expr {[$shape yMin] / $height * $height}]} {$y < [$shape yMax]} {incr y $height} {
-      dict lappend blocked $y [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-}
-set occupied {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set y [expr {[$box yMin] / $height * $height}]} {$y < [$box yMax]} {incr y $height} {
-    dict lappend occupied $y [list [$box xMin] [$box xMax] [$inst getName]]
-  }
-}
-
-# no other cell on the sites, and no M2 shape within 60 nm of the cell's sides
-proc clear_site {x y width self} {
-  global blocked occupied height
-  if {[dict exists $blocked $y]} {
-    foreach box [dict get $blocked $y] {
-      lassign $box x_low y_low x_high y_high
-      if {$x_high > $x - 60 && $x_low < $x + $width + 60 && $y_high > $y + 20 && $y_low < $y + $height - 20} {
-        return 0
-      }
-    }
-  }
-  if {[dict exists $occupied $y]} {
-    foreach span [dict get $occupied $y] {
-      lassign $span x_low x_high name
-      if {$name ne $self && $x_high > $x && $x_low < $x + $width} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-# The router holds every other net where it stands, so a pin under another net's M2 wire or
-# V1 or V2 via has no access point. Each new buffer goes to the nearest free site
-# clear of them, within two rows, and stays there while the resized cells are legalized.
+set buffers {}
 foreach {name net} $added {
-  set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  lassign [$inst getLocation] x_start y_start
-  set x_start [expr {$x_start / $site_width * $site_width}]
-  set y_start [expr {($y_start + $height / 2) / $height * $height}]
-  set found 0
-  for {set step 0} {$step < 200 && !$found} {incr step} {
-    foreach row_offset {0 1 -1 2 -2} {
-      set y [expr {$y_start + $row_offset * $height}]
-      if {![dict exists $rows $y]} {
-        continue
-      }
-      set row [dict get $rows $y]
-      lassign [$row getOrigin] row_x
-      set row_end [expr {$row_x + [$row getSiteCount] * $site_width - $width}]
-      foreach x [list [expr {$x_start + $step * $site_width}] [expr {$x_start - $step * $site_width}]] {
-        if {$x >= $row_x && $x <= $row_end && [clear_site $x $y $width $name]} {
-          $inst setOrient [$row getOrient]
-          $inst setLocation $x $y
-          dict lappend occupied $y [list $x [expr {$x + $width}] $name]
-          set found 1
-          break
-        }
-      }
-      if {$found} {
-        break
-      }
-    }
-  }
-  if {!$found} {
-    error "no clear site for $name near $x_start $y_start"
-  }
+  lappend buffers $name
 }
+place_clear $block $buffers
 
 # legalize the resized cells, all others locked
-foreach inst [$block getInsts] {
-  if {[$inst getName] ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+set legalized {}
+foreach name $resized {
+  dict set legalized $name 1
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [expr {[dict exists $start_cells $name] ? [lindex [dict get $start_cells $name] 2] : "PLACED"}]
-  }
-}
+legalize_only $block $start_cells $legalized
 check_placement
 
 set moved {}
