@@ -103,7 +103,9 @@ the round's earlier routing, had rewired 14,854 for 13 edits.
 
 A new cell whose pin lies under other nets' M2 wires cannot be reached while those nets are
 held, and the router then stops (DRT-0073). The trial places its new buffers on sites clear
-of such wires. A round that adds buffers needs the same step, which round 1 did not.
+of such wires, and since commit ``908554b`` the rounds do the same with the buffers that
+repair adds (``eco/round_edits.tcl``). Round 1 added none, so the step has run only in the
+trial. A resized cell that legalization moves under such a wire would still stop the route.
 
 Not checked by the round
 ------------------------

@@ -207,3 +207,11 @@ What was not checked
   chain, not by a proof.
 - The ECO routing trial runs only sign-off's ``frozen`` check, not timing, DRC or the
   router's antenna cure on its layout, which is not a revision.
+
+After the release
+-----------------
+
+Commit ``908554b`` moved the trial's placement of new buffers on sites clear of held M2
+wires into the rounds' shared steps, so that a 900 MHz round takes it too. ``make eco`` and
+``make eco-trial`` at that commit rebuilt the DEFs of both revisions' rounds and of the trial
+byte for byte equal to run 14's, so the release figures stand for it.
