@@ -24,7 +24,7 @@ Ports
    * - ``clk``
      - in
      - 
-     - core clock, 820 MHz (850 MHz for the faster revision)
+     - core clock, 820 MHz (850 and 900 MHz for the faster grades)
    * - ``pclk``
      - in
      - 
@@ -327,18 +327,66 @@ is accepted while no APB context access is waiting.
 Link credit
 -----------
 
-Each link k has a signed 16-bit credit counter. Writing ``LINK_CREDIT[k]``
-loads it and enables the link. A core reset disables every link. A disabled
-link is never picked and ignores ``crd_return[k]``. Firmware must write a
-link's credit only once its MAC has returned every credit of earlier grants,
-and with the login value. The counter then stays equal to the credits that
-the MAC can accept.
+Each link k has a signed 16-bit credit counter and an enable. A write of
+``LINK_CREDIT[k]`` in which bit 30 is low loads [15:0] into the counter and
+enables the link. A write in which bit 30 is high disables the link, and also
+loads [15:0] into the counter, as every write of the register does; firmware
+writes 0 there. A core reset disables every link. A disabled link is never
+picked and ignores ``crd_return[k]``. Firmware that writes the unlisted bits
+as zero works as with the first release of the block.
 
 Each pulse of ``crd_return[k]`` adds 1. Each grant on link k subtracts its
 frames. Both can happen in one cycle, and both take effect. A link has credit
 for a pick while its counter, less one frame for each grant picked on it and
 not yet charged, is above zero. A burst may take the counter below zero, and
 the MAC paces its frames.
+
+A write of ``LINK_CREDIT[k]`` takes effect in the ``clk`` cycle W in which the
+core takes it. W ends at least two ``pclk`` periods before the access ends
+(the access ends only once the core's acknowledgement has crossed back to
+``pclk``). The new counter holds from cycle W+1. A pulse of ``crd_return[k]``
+is counted in the cycle after it, so a pulse in cycle W-1 is lost, since the
+load replaces the count. After an enabling write, pulses from cycle W on
+count.
+
+Disabling a link. After a disabling write in cycle W no pick goes to link k
+from cycle W+1 on, and pulses of ``crd_return[k]`` from cycle W-1 on are
+lost or ignored. A pick of
+link k in cycle W itself was allowed before the write and still goes ahead.
+Grants already picked for link k, at most 4 in flight and up to 8 in its
+output buffer, are charged to the counter as usual, reach the output buffer
+within 5 cycles of their pick, and are shown on the link's grant port until
+taken, whatever ``gnt_ready[k]`` does; the link's transmit engine drops what
+it can't send. A disabling write to a link that is already disabled leaves it
+disabled and lets no pick through. The ports of the link's groups keep their
+exchanges, and are picked again once the link is enabled or their group is
+moved to another link.
+
+Idle. ``LINK_CREDIT[k]`` bit 29 (IDLE, read only) reads 1 while link k is
+disabled and its output buffer is empty (``gnt_valid[k]`` low). A pick for a
+disabled link can only have been made in or before the disabling write's
+cycle W, and it reaches the output buffer within 5 cycles, before any later
+access reaches the register, so IDLE set means that the link holds no grant
+and none is in flight for it. IDLE reads 0 while the link is enabled.
+
+Enabling a link. Firmware must write a link's credit, whether at start-up,
+after a core reset or to enable it again after a disable, only once its MAC
+has returned every credit of earlier grants (after a disable: once IDLE reads
+1 and the MAC's link reset is done), and with the login value. The counter
+then stays equal to the credits that the MAC can accept: after the enabling
+write it holds the login credit less the frames granted since. A re-enable
+written before IDLE is set would have the counter charge the frames of grants
+picked before the disable against the new login credit. ``GROUP_LINK`` may
+move a group onto or off a disabled link at any time, but firmware moves a
+group off a disabled link only once IDLE reads 1 there: until then grants of
+the group's exchanges can still leave on the old link, and a burst picked on
+the new link could leave before them.
+
+The function needs no register beyond those of the first release: the
+disable is the enable's next state, the masks for the next pick take that
+same next state, and IDLE is decoded from the enable and the output
+register's valid bit. These outcomes were chosen because they need the fewest
+cells (section Revision B in Siljan-TXS implementation plan).
 
 Grant latency
 -------------
@@ -384,7 +432,7 @@ ends with ``apb_pslverr``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5458_0001
+     - 0x5458_0002
      - block identifier and version
    * - 0x004
      - ``STATUS``
@@ -430,7 +478,9 @@ ends with ``apb_pslverr``.
      - ``LINK_CREDIT[k]``
      - RW
      - 0
-     - write loads [15:0] and enables link k; read gives [15:0] counter and [31] enabled
+     - write: [15:0] counter value, [30] disable (1) or enable (0); read: [15:0]
+       counter, [29] IDLE (disabled and output buffer empty), [31] enabled; other
+       bits read 0
    * - 0x040
      - ``ENQ_DROPS``
      - RO
@@ -539,3 +589,22 @@ follows.
      - each completes or ends with an error; never the other's data
    * - ``GROUP_LINK`` write and picks of the group
      - picks after the write use the new link, grants in flight keep theirs
+   * - ``LINK_CREDIT[k]`` write in cycle W and a ``crd_return[k]`` pulse
+     - a pulse in cycle W-1 is lost (the write's value is loaded); a pulse in
+       W or later counts after an enabling write and is ignored after a
+       disabling one
+   * - disabling ``LINK_CREDIT[k]`` write in cycle W and a pick of link k
+     - a pick in cycle W goes ahead, is charged and is shown on the grant
+       port; no pick from W+1
+   * - disabling ``LINK_CREDIT[k]`` write and grants in link k's buffer
+     - they stay shown until taken; IDLE reads 1 once the buffer is empty
+   * - disabling write to a link that is already disabled
+     - the link stays disabled; no pick in cycle W+1 or later
+   * - ``GROUP_LINK`` write that moves a group onto a disabled link
+     - the group's ports wait, keeping their exchanges, and are picked once
+       the link is enabled; other links' picks go on
+   * - ``GROUP_LINK`` write that moves a group off a disabled link
+     - picks from the next cycle use the new link; grants already picked stay
+       on the old link until taken (firmware waits for IDLE first)
+   * - core reset with a link disabled
+     - every link is disabled and every counter 0, as after any core reset

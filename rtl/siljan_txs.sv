@@ -105,6 +105,7 @@ module siljan_txs
   logic credit_write;
   logic [1:0] credit_write_link;
   logic [15:0] credit_write_value;
+  logic credit_write_disable;
   logic [15:0] credit [LINKS];
   logic [LINKS-1:0] enabled;
   logic [15:0] enq_drops;
@@ -165,6 +166,7 @@ module siljan_txs
     .epoch (epoch),
     .credit (credit),
     .enabled (enabled),
+    .gnt_valid (gnt_valid),
     .enq_drops (enq_drops),
     .evt_drops (evt_drops),
     .alarm_shift (alarm_shift),
@@ -176,6 +178,7 @@ module siljan_txs
     .credit_write (credit_write),
     .credit_write_link (credit_write_link),
     .credit_write_value (credit_write_value),
+    .credit_write_disable (credit_write_disable),
     .context_request (context_request),
     .context_address (context_address),
     .context_write (context_write),
@@ -274,6 +277,7 @@ module siljan_txs
     .credit_write (credit_write),
     .credit_write_link (credit_write_link),
     .credit_write_value (credit_write_value),
+    .credit_write_disable (credit_write_disable),
     .charge_valid (charge_valid),
     .charge_link (charge_link),
     .charge_frames (charge_frames),

@@ -1,6 +1,9 @@
 // Buffer-to-buffer credit of the four links and the link masks for the next
 // pick. Each mask is computed twice, as if this cycle's pick went to the link
-// and as if it did not, so the scheduler only selects one of the two.
+// and as if it did not, so the scheduler only selects one of the two. A write
+// of LINK_CREDIT loads the counter and enables the link, or disables it when
+// its disable bit is set; the masks take the enable's next state, so that a
+// disabling write lets no pick through in the cycle after it.
 module txs_credit
   import txs_pkg::*;
 (
@@ -10,6 +13,7 @@ module txs_credit
   input  logic credit_write,
   input  logic [1:0] credit_write_link,
   input  logic [15:0] credit_write_value,
+  input  logic credit_write_disable,
   input  logic charge_valid,
   input  logic [1:0] charge_link,
   input  logic [5:0] charge_frames,
@@ -37,6 +41,7 @@ module txs_credit
     logic [1:0] uncharged;
     logic [2:0] unbuffered;
     logic load;
+    logic enable_next;
     logic signed [17:0] counter_next;
     logic signed [17:0] available;
     logic [4:0] occupied;
@@ -53,6 +58,7 @@ module txs_credit
     assign unbuffered = 3'(on_link[0]) + 3'(on_link[1]) + 3'(on_link[2]);
 
     assign load = credit_write & (credit_write_link == 2'(link));
+    assign enable_next = load ? !credit_write_disable : enabled[link];
 
     always_comb begin
       counter_next = signed'({{2{credit[link][15]}}, credit[link]});
@@ -73,7 +79,7 @@ module txs_credit
         enabled[link] <= 1'b0;
       end else begin
         credit[link] <= counter_next[15:0];
-        enabled[link] <= enabled[link] | load;
+        enabled[link] <= enable_next;
       end
     end
 
@@ -82,8 +88,8 @@ module txs_credit
     assign available = counter_next - signed'({16'd0, uncharged});
     assign occupied = 5'(buffer_used[link]) + 5'(on_link[3]) + 5'(unbuffered);
 
-    assign link_ok_if_idle[link] = (enabled[link] | load) & (available > 18'sd0) & (occupied + 5'd1 <= 5'(OUT_DEPTH));
-    assign link_ok_if_picked[link] = (enabled[link] | load) & (available > 18'sd1) & (occupied + 5'd2 <= 5'(OUT_DEPTH));
+    assign link_ok_if_idle[link] = enable_next & (available > 18'sd0) & (occupied + 5'd1 <= 5'(OUT_DEPTH));
+    assign link_ok_if_picked[link] = enable_next & (available > 18'sd1) & (occupied + 5'd2 <= 5'(OUT_DEPTH));
   end
 
 endmodule

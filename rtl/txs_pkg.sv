@@ -106,7 +106,7 @@ package txs_pkg;
   localparam logic [11:0] ADDR_CTX_CEILING = 12'h08C;
   localparam logic [11:0] ADDR_CTX_FLAGS = 12'h090;
 
-  localparam logic [31:0] ID_VALUE = 32'h5458_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5458_0002;
   localparam logic [3:0] ALARM_SHIFT_RESET = 4'd1;
   localparam logic [22:0] BUCKET_DEPTH_RESET = 23'h40_0000;
 

@@ -21,6 +21,7 @@ module txs_regs
   input  logic epoch,
   input  logic [15:0] credit [LINKS],
   input  logic [LINKS-1:0] enabled,
+  input  logic [LINKS-1:0] gnt_valid,
   input  logic [15:0] enq_drops,
   input  logic [15:0] evt_drops,
   output logic [3:0] alarm_shift,
@@ -32,6 +33,7 @@ module txs_regs
   output logic credit_write,
   output logic [1:0] credit_write_link,
   output logic [15:0] credit_write_value,
+  output logic credit_write_disable,
   output logic [LANES-1:0] context_request,
   output logic [7:0] context_address,
   output logic context_write,
@@ -143,6 +145,7 @@ module txs_regs
   assign credit_write = write_strobe & is_credit;
   assign credit_write_link = address[3:2];
   assign credit_write_value = request_data[15:0];
+  assign credit_write_disable = request_data[30];
 
   // Read values
   logic [31:0] read_value;
@@ -165,7 +168,11 @@ module txs_regs
       default: read_value = '0;
     endcase
     if (is_credit) begin
-      read_value = {enabled[address[3:2]], 15'd0, credit[address[3:2]]};
+      // [29] IDLE: disabled, with an empty output buffer. A pick of a disabled
+      // link is in its buffer within 5 cycles of its write, before any later
+      // access can read this register.
+      read_value = {enabled[address[3:2]], 1'b0, !enabled[address[3:2]] & !gnt_valid[address[3:2]], 13'd0,
+                    credit[address[3:2]]};
     end
   end
 
