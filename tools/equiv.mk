@@ -7,6 +7,8 @@
 
 EQUIV_DB ?= $(RESULTS)/3_6_place_repair_timing.odb
 EQUIV_DIR := $(BUILD)/equiv
+EQUIV_RTL ?= $(RTL_FILES)
+EQUIV_STAGES ?= $(BUILD)/synth/stages
 EQUIV_LIBS = $(wildcard $(LIB_NLDM)/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*) \
   $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram_256x128,$(LIB_NLDM)/$(m).lib)
 LIB_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -30,11 +32,11 @@ equiv: $(EQUIV_DB)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_EXE) ref --top siljan_txs $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram_256x128,--lib $(LIB_NLDM)/$(m).lib) \
 	  --lib $(LIB_NLDM)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(EQUIV_DIR)/ref.log; exit 1; }
 	EQUIV_DB=$(EQUIV_DB) EQUIV_NETLIST=$(EQUIV_DIR)/in/net.v $(PNR_EXE) -exit flow/equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
 	  || { tail -5 $(EQUIV_DIR)/netlist.log; exit 1; }
-	cp -al $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp -al $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -64,3 +66,25 @@ equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_CANDIDATE)
 	  echo "mode: strict"; \
 	  $(EQUIV_JOB_SHARED); } > $(EQUIV_PAIR_DIR)/job.yaml
 	$(call EQUIV_RUN,$(EQUIV_PAIR_DIR))
+
+# Points where two netlists differ, register by register, from one sweep that decides every
+# point; POINTS lists those that a change names, and the two lists must be equal. eqcheck ends
+# with exit 2 when points differ, so its report decides.
+POINTS ?=
+
+.PHONY: equiv-points
+equiv-points: $(EQUIV_GOLDEN) $(EQUIV_CANDIDATE)
+	$(if $(and $(EQUIV_CANDIDATE),$(POINTS)),,$(error EQUIV_CANDIDATE and POINTS name the netlist and the list))
+	rm -rf $(EQUIV_PAIR_DIR)
+	mkdir -p $(EQUIV_PAIR_DIR)/in
+	cp $(EQUIV_GOLDEN) $(EQUIV_PAIR_DIR)/in/golden.v
+	cp $(EQUIV_CANDIDATE) $(EQUIV_PAIR_DIR)/in/candidate.v
+	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	  echo "registers: paired"; \
+	  echo "mode: strict"; \
+	  echo "search: points"; \
+	  echo "max_reported_differences: 256"; \
+	  $(EQUIV_JOB_SHARED); } > $(EQUIV_PAIR_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_PAIR_DIR)) && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	  echo "exit $$?" >> run.log; grep -h "Verdict" run.log; }
+	python3 tools/equiv_points.py $(EQUIV_PAIR_DIR)/report.json $(POINTS)
