@@ -53,18 +53,16 @@ equiv: $(EQUIV_DB)
 EQUIV_GOLDEN ?= $(RESULTS)/6_final.v
 EQUIV_CANDIDATE ?=
 EQUIV_PAIR_DIR ?= $(BUILD)/equiv_netlists
+EQUIV_PAIR_INPUTS = rm -rf $(EQUIV_PAIR_DIR) && mkdir -p $(EQUIV_PAIR_DIR)/in && \
+  cp $(EQUIV_GOLDEN) $(EQUIV_PAIR_DIR)/in/golden.v && cp $(EQUIV_CANDIDATE) $(EQUIV_PAIR_DIR)/in/candidate.v
+EQUIV_PAIR_JOB = echo "input_paths: ['in/golden.v', 'in/candidate.v']"; echo "registers: paired"; \
+  echo "mode: strict"; $(EQUIV_JOB_SHARED)
 
 .PHONY: equiv-netlists
 equiv-netlists: $(EQUIV_GOLDEN) $(EQUIV_CANDIDATE)
 	$(if $(EQUIV_CANDIDATE),,$(error EQUIV_CANDIDATE names the netlist to prove))
-	rm -rf $(EQUIV_PAIR_DIR)
-	mkdir -p $(EQUIV_PAIR_DIR)/in
-	cp $(EQUIV_GOLDEN) $(EQUIV_PAIR_DIR)/in/golden.v
-	cp $(EQUIV_CANDIDATE) $(EQUIV_PAIR_DIR)/in/candidate.v
-	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
-	  echo "registers: paired"; \
-	  echo "mode: strict"; \
-	  $(EQUIV_JOB_SHARED); } > $(EQUIV_PAIR_DIR)/job.yaml
+	$(EQUIV_PAIR_INPUTS)
+	{ $(EQUIV_PAIR_JOB); } > $(EQUIV_PAIR_DIR)/job.yaml
 	$(call EQUIV_RUN,$(EQUIV_PAIR_DIR))
 
 # Points where two netlists differ, register by register, from one sweep that decides every
@@ -75,16 +73,9 @@ POINTS ?=
 .PHONY: equiv-points
 equiv-points: $(EQUIV_GOLDEN) $(EQUIV_CANDIDATE)
 	$(if $(and $(EQUIV_CANDIDATE),$(POINTS)),,$(error EQUIV_CANDIDATE and POINTS name the netlist and the list))
-	rm -rf $(EQUIV_PAIR_DIR)
-	mkdir -p $(EQUIV_PAIR_DIR)/in
-	cp $(EQUIV_GOLDEN) $(EQUIV_PAIR_DIR)/in/golden.v
-	cp $(EQUIV_CANDIDATE) $(EQUIV_PAIR_DIR)/in/candidate.v
-	{ echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
-	  echo "registers: paired"; \
-	  echo "mode: strict"; \
-	  echo "search: points"; \
-	  echo "max_reported_differences: 256"; \
-	  $(EQUIV_JOB_SHARED); } > $(EQUIV_PAIR_DIR)/job.yaml
+	$(EQUIV_PAIR_INPUTS)
+	{ $(EQUIV_PAIR_JOB); echo "search: points"; echo "max_reported_differences: 256"; } \
+	  > $(EQUIV_PAIR_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_PAIR_DIR)) && { $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
 	  echo "exit $$?" >> run.log; grep -h "Verdict" run.log; }
 	python3 tools/equiv_points.py $(EQUIV_PAIR_DIR)/report.json $(POINTS)
