@@ -24,12 +24,23 @@ CHECKS := $(BUILD)/checks
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 
-ifeq ($(origin RTL_FILES),undefined)
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# rtl/ holds revision B. The routed base is built from the frozen RTL, which eco/revb.patch gives
+# when applied in reverse to a copy of rtl/; RTL_SOURCE=head builds rtl/ as it stands, in a
+# build folder of its own (REVB_BUILD).
+RTL_SOURCE ?= frozen
+REVB_BUILD := build/revb_flow
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifeq ($(RTL_SOURCE),frozen)
+FROZEN_RTL := $(BUILD)/frozen
+RTL_FILES := $(patsubst rtl/%,$(FROZEN_RTL)/rtl/%,$(DESIGN_FILES))
+RTL_INPUTS := $(DESIGN_FILES) eco/revb.patch
+else
+RTL_FILES := $(DESIGN_FILES)
+RTL_INPUTS := $(DESIGN_FILES)
 endif
 
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
-SYNTH_HASH := $(call hash,$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk constraints/func.sdc)-$(FLOW_CLK_PERIOD_PS)
+SYNTH_HASH := $(call hash,$(RTL_INPUTS) design.json tools/synth.tcl tools/tools.mk constraints/func.sdc)-$(FLOW_CLK_PERIOD_PS)
 FLOORPLAN_HASH := $(SYNTH_HASH)-$(call hash,flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl)
 PLACE_HASH := $(FLOORPLAN_HASH)-$(call hash,flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl)
 CHECK_HASH := $(PLACE_HASH)-$(call hash,flow/place_checks.tcl constraints/func.sdc constraints/shift.sdc)
@@ -38,7 +49,7 @@ GRT_HASH := $(CTS_HASH)
 ROUTE_HASH := $(GRT_HASH)
 FINISH_HASH := $(ROUTE_HASH)-$(call hash,flow/final_layers.tcl)
 
-.PHONY: all synth floorplan place cts grt route finish ir signoff signoff-scripts check-clock check-scan check-scan-final scan-sim test-layout-checks check-floorplan check-utilization check-slvt checks test-checks image clean FORCE
+.PHONY: all netlist revb-netlist synth floorplan place cts grt route finish ir signoff signoff-scripts check-clock check-scan check-scan-final scan-sim test-layout-checks check-floorplan check-utilization check-slvt checks test-checks image clean FORCE
 all: place checks
 
 $(STAMPS)/%.hash: FORCE
@@ -47,8 +58,26 @@ $(STAMPS)/%.hash: FORCE
 
 # synthesis
 synth: $(RESULTS)/1_synth.odb
+netlist: $(BUILD)/synth/siljan_txs.v
 
-$(RTL_LIST): $(STAMPS)/synth.hash
+# revision B's own synthesis, which its sign-off compares the layouts with
+revb-netlist:
+	$(MAKE) --no-print-directory BUILD=$(REVB_BUILD) RTL_SOURCE=head netlist
+
+# A patch that no longer applies in reverse stops the build before it touches the copy.
+ifneq ($(FROZEN_RTL),)
+$(FROZEN_RTL)/rtl.ok: $(STAMPS)/synth.hash
+	rm -rf $(FROZEN_RTL)
+	mkdir -p $(FROZEN_RTL)
+	cp -r rtl $(FROZEN_RTL)/rtl
+	patch -R -p1 -s -f --dry-run -d $(FROZEN_RTL) < eco/revb.patch > $(FROZEN_RTL)/patch.log 2>&1 \
+	  || { cat $(FROZEN_RTL)/patch.log; echo "FAIL: eco/revb.patch no longer applies in reverse to rtl/,"\
+	       "so the frozen RTL of the routed base can't be rebuilt"; exit 1; }
+	patch -R -p1 -s -f -d $(FROZEN_RTL) < eco/revb.patch
+	touch $@
+endif
+
+$(RTL_LIST): $(STAMPS)/synth.hash $(if $(FROZEN_RTL),$(FROZEN_RTL)/rtl.ok)
 	@mkdir -p $(@D)
 	printf '%s\n' $(RTL_FILES) > $@
 
@@ -146,6 +175,14 @@ FINAL_DIR := build/$(REVISION)/final
 REVISION_BUILD := build/$(REVISION)
 endif
 FINAL_DEF := $(FINAL_DIR)/6_final.def
+# revision B's layouts are compared with rtl/ and guided by its own synthesis
+ifeq ($(REVISION),base)
+REVISION_RTL := $(RTL_FILES)
+REVISION_STAGES := $(BUILD)/synth/stages
+else
+REVISION_RTL := $(DESIGN_FILES)
+REVISION_STAGES := $(REVB_BUILD)/synth/stages
+endif
 FINAL := $(FINAL_DIR)/6_final.gds
 SCAN := $(REVISION_BUILD)/scan
 CLOCK := $(REVISION_BUILD)/clock
@@ -187,27 +224,34 @@ signoff-scripts: $(FINAL)
 	python3 scripts/check_floorplan.py --start $(RESULTS)/2_floorplan.def --placed $(FINAL_DEF) --config flow/config.mk || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
-	$(MAKE) --no-print-directory equiv EQUIV_DB=$(FINAL_DIR)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_DB=$(FINAL_DIR)/6_final.odb EQUIV_DIR=$(REVISION_BUILD)/equiv \
+	  EQUIV_RTL="$(REVISION_RTL)" EQUIV_STAGES=$(REVISION_STAGES) || status=1; \
 	$(MAKE) --no-print-directory -f tools/sim.mk reset-check NETLIST=$(FINAL_DIR)/6_final.v \
 	  RESET_DIR=$(REVISION_BUILD)/reset_check || status=1; \
 	exit $$status
 
-# Sign-off of the three revisions: the command on the base, then on the 850 and 900 MHz
-# revisions, each followed by the own checks of its routed layout, and last the ECO routing
-# trial's frozen check; every one of them must pass.
+# Sign-off of revision B's three grades. The base, rebuilt from the frozen RTL, must equal release
+# 1.1's routed base; the points where revision B's synthesis differs from the frozen netlist
+# must be those that the change names; then the command runs on each grade, followed by the
+# own checks of its routed layout. Every one of them must pass.
 # SIGNOFF_ARGS passes options to the command, such as --record after a change that moves its
 # figures, or --release.
 SIGNOFF_ARGS ?=
 signoff: $(RESULTS)/6_final.gds eco
 	status=0; \
-	signoff run -j $(NUM_CORES) $(SIGNOFF_ARGS) --out build/signoff/siljan_txs signoff/siljan_txs.toml || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	scripts/check_base_def.sh $(FINAL_DEF) runs/base_def.sha256 || status=1; \
+	$(MAKE) --no-print-directory revb-points || status=1; \
 	for revision in $(ECO_REVISIONS); do \
 	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \
 	  $(MAKE) --no-print-directory signoff-scripts REVISION=$$revision || status=1; \
 	done; \
-	$(MAKE) --no-print-directory signoff-eco-trial || status=1; \
 	exit $$status
+
+# The change's points: the frozen netlist against revision B's own synthesis, register by register
+.PHONY: revb-points
+revb-points: $(BUILD)/synth/siljan_txs.v revb-netlist
+	$(MAKE) --no-print-directory equiv-points EQUIV_GOLDEN=$(BUILD)/synth/siljan_txs.v \
+	  EQUIV_CANDIDATE=$(REVB_BUILD)/synth/siljan_txs.v EQUIV_PAIR_DIR=$(BUILD)/revb_points POINTS=eco/revb_points.txt
 
 # each own check must fail on its bad input
 test-checks:
@@ -216,9 +260,14 @@ test-checks:
 	! python3 scripts/check_floorplan.py --start tests/cases/floorplan_bad.def \
 	  --placed tests/cases/floorplan_bad.def --config tests/cases/config_bad.mk
 	! python3 scripts/check_scan.py tests/cases/scan_crossed.def
+	! scripts/check_base_def.sh tests/cases/overfull.def runs/base_def.sha256
 	$(MAKE) --no-print-directory test-view-check
 	$(MAKE) --no-print-directory -f tools/sim.mk test-reset-check
 	$(MAKE) --no-print-directory test-eco-checks
+	$(MAKE) --no-print-directory revb-points
+	! $(MAKE) --no-print-directory equiv-points EQUIV_GOLDEN=$(BUILD)/synth/siljan_txs.v \
+	  EQUIV_CANDIDATE=$(REVB_BUILD)/synth/siljan_txs.v EQUIV_PAIR_DIR=$(BUILD)/revb_points_short \
+	  POINTS=tests/cases/revb_points_short.txt
 
 # the bench at both ends of the NUM_PORTS range, built without optimization to take minutes
 bench-range:
@@ -247,15 +296,18 @@ include tools/equiv.mk
 include eco/eco.mk
 include flow/views.mk
 
-# The test command of continuous integration: the function checks of sign-off on the RTL and
-# bench, the bench at 640 and 1,024 ports, the flow through placement with its stop checks,
-# equivalence of the placed netlist with the RTL, sign-off's early checks on the placed design,
-# and the own layout checks.
-SIGNOFF_CONFIG := signoff/siljan_txs.toml
+# The test command of continuous integration: the function checks of sign-off on revision B's
+# RTL and bench, the bench at 640 and 1,024 ports, the own checks on their bad inputs and the
+# change's points, and revision B through the flow to placement with its stop checks, the
+# placed netlist's equivalence with the RTL, sign-off's early checks and the own layout checks.
+SIGNOFF_CONFIG := signoff/siljan_txs-revb.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: test test-function test-early bench-range
-test: test-function bench-range place equiv test-early checks test-checks
+.PHONY: test test-function test-early test-flow bench-range
+test: test-function bench-range test-checks test-flow
+
+test-flow:
+	$(MAKE) --no-print-directory BUILD=$(REVB_BUILD) RTL_SOURCE=head place equiv test-early checks
 
 test-function:
 	signoff run -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/test_function $(SIGNOFF_CONFIG)

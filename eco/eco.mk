@@ -1,19 +1,35 @@
-# Timing ECO revisions on a copy of the routed base: their rounds, checks and sign-off
+# ECO revisions: revision B by functional ECO on a copy of the routed base, then its 850 and
+# 900 MHz grades by timing ECO on copies of revision B's routed layout
 #
 # Each revision keeps its work in build/REVISION. Its rounds run one after another on the
-# routed database that the round before left, the first on make's copy of the base.
+# routed database that the round before left, the first on make's copy of its start.
 
 ECO_THREADS := 4
-ECO_REVISIONS := eco850 eco900
+ECO_REVISIONS := revb revb-eco850 revb-eco900
 
-eco850_PERIOD_PS := 1176.5
-eco850_ROUNDS := round1
-eco900_PERIOD_PS := 1111.1
-eco900_ROUNDS := round1
+revb_START := $(RESULTS)
+revb_PERIOD_PS := 1219.5
+revb_ROUNDS := round1
+# The functional round also times its start and result at the 900 MHz grade's period, where the
+# scheduler's link credit mask must keep the slack that it has on the base.
+revb_CHECK_PERIOD_PS := 1111.1
+
+# Rounds that route their touched nets list them, and sign-off's count of rerouted nets is held
+# to those lists.
+revb_TOUCHED := build/revb/round1/touched.txt
+revb-eco900_TOUCHED := build/revb-eco900/round1/touched.txt
+
+revb-eco850_START := build/revb/final
+revb-eco850_PERIOD_PS := 1176.5
+revb-eco850_ROUNDS := round1
+revb-eco850_DESIGN_PATCH := eco/design_850.patch
+
+revb-eco900_START := build/revb/final
+revb-eco900_PERIOD_PS := 1111.1
+revb-eco900_ROUNDS := round1
+revb-eco900_DESIGN_PATCH := eco/design_900.patch
 # setup slack that the 900 MHz rounds' repair aims for, on sign-off's parasitics
-eco900_SETUP_MARGIN_PS := 5
-# Its rounds list the nets that they route, to which sign-off's count of rerouted nets is held.
-eco900_TOUCHED = $(eco900_ROUNDS:%=build/eco900/%/touched.txt)
+revb-eco900_SETUP_MARGIN_PS := 5
 
 # The rounds rerun when the content of their scripts or constraints changes, through the
 # same hash stamps as the flow's stages.
@@ -30,6 +46,12 @@ eco_gds = $(call eco_flow,$(1)) RESULTS_DIR=$(CURDIR)/$(2) LOG_DIR=$(CURDIR)/$(2
 eco_extract = DEF_FILE=$(1) SPEF_FILE=$(2) openroad -threads $(ECO_THREADS) -exit flow/view_parasitics.tcl \
   > $(2).log 2>&1 || { tail -5 $(2).log; exit 1; }
 
+# timing of a routed database on its parasitics at a period: $(1) database, $(2) parasitics,
+# $(3) round folder, $(4) before or after, $(5) period
+eco_timing = ECO_START=$(1) ECO_SPEF=$(2) ECO_OUT=$(3) ECO_STAGE=$(4) CLK_PERIOD_PS=$(5) \
+  $(PNR_EXE) -threads $(ECO_THREADS) -exit eco/round_after.tcl > $(3)/$(4)_$(5).log 2>&1 \
+  || { tail -20 $(3)/$(4)_$(5).log; exit 1; }
+
 .PHONY: eco $(ECO_REVISIONS:%=eco-%) test-eco-checks
 eco: $(ECO_REVISIONS:%=eco-%)
 
@@ -37,61 +59,45 @@ define eco_revision
 .PHONY: eco-$(1) eco-cells-$(1) eco-equiv-$(1) signoff-$(1)
 eco-$(1): build/$(1)/final/6_final.gds
 
-# copy of the routed base, which the first round starts from
-build/$(1)/base/6_final.odb: $(RESULTS)/6_final.gds
+# copy of the routed start, which the first round starts from
+build/$(1)/base/6_final.odb: $($(1)_START)/6_final.gds
 	@mkdir -p $$(@D)
-	cp $(foreach kind,odb def v spef sdc gds,$(RESULTS)/6_final.$(kind)) $$(@D)/
+	cp $(foreach kind,odb def v spef gds,$($(1)_START)/6_final.$(kind)) $$(@D)/
+
+build/$(1)/base/start.spef: build/$(1)/base/6_final.odb $(STAMPS)/eco.hash
+	$$(call eco_extract,build/$(1)/base/6_final.def,$$@)
 
 build/$(1)/final/6_final.gds: build/$(1)/$(lastword $($(1)_ROUNDS))/6_final.gds
 	@mkdir -p $$(@D)
 	cp $$(foreach kind,odb def v spef,$$(<D)/6_final.$$(kind)) $$(@D)/
 	cp $$< $$@
 
-# at most 3% of the base's standard cells touched over all rounds
+# at most 3% of the base's standard cells touched by the functional and timing rounds together
 eco-cells-$(1): build/$(1)/final/6_final.gds
-	python3 scripts/cells_touched.py build/$(1)/base/6_final.def build/$(1)/final/6_final.def
+	python3 scripts/cells_touched.py build/revb/base/6_final.def build/$(1)/final/6_final.def
 
-# each round's netlist proved equal to the frozen base's
-eco-equiv-$(1): build/$(1)/final/6_final.gds
-	for round in $($(1)_ROUNDS); do \
-	  $$(MAKE) --no-print-directory equiv-netlists NUM_CORES=$(ECO_THREADS) EQUIV_GOLDEN=build/$(1)/base/6_final.v \
-	    EQUIV_CANDIDATE=build/$(1)/$$$$round/6_final.v EQUIV_PAIR_DIR=build/$(1)/$$$$round/equiv || exit 1; \
-	done
-
-# The revision's bench runs at its own period, so its design description is a patched copy.
-build/$(1)/design.json: design.json eco/design_$(1:eco%=%).patch
+# The bench runs at the revision's period, so its design description is a patched copy.
+build/$(1)/design.json: design.json $($(1)_DESIGN_PATCH)
 	@mkdir -p $$(@D)
 	cp design.json $$@
-	patch -s -p1 -d $$(@D) < eco/design_$(1:eco%=%).patch
+	$(if $($(1)_DESIGN_PATCH),patch -s -p1 -d $$(@D) < $($(1)_DESIGN_PATCH))
 
-signoff-$(1): build/$(1)/final/6_final.gds build/$(1)/design.json
+signoff-$(1): build/$(1)/final/6_final.gds build/$(1)/design.json revb-netlist
 	signoff run -j $$(NUM_CORES) $$(SIGNOFF_ARGS) --out build/signoff/siljan_txs-$(1) signoff/siljan_txs-$(1).toml; \
 	  status=$$$$?; $$(MAKE) --no-print-directory eco-cells-$(1) || status=1; \
 	  $$(MAKE) --no-print-directory eco-equiv-$(1) || status=1; \
 	  $(if $($(1)_TOUCHED),python3 scripts/rerouted_nets.py build/signoff/siljan_txs-$(1)/report.json \
 	    $($(1)_TOUCHED) || status=1;) exit $$$$status
 endef
-$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
-# 850 MHz, round 1: repair on the router's parasitics, legalize, reroute, fill
-build/eco850/round1/6_final.gds: build/eco850/base/6_final.odb $(STAMPS)/eco.hash
-	@mkdir -p $(@D)
-	ECO_START=$< ECO_OUT=$(@D) CLK_PERIOD_PS=$(eco850_PERIOD_PS) \
-	  $(PNR_EXE) -threads $(ECO_THREADS) -exit eco/round1.tcl > $(@D)/round.log 2>&1 || { tail -20 $(@D)/round.log; exit 1; }
-	grep -v "^\(added\|resized\|swapped\|removed\|moved\) " $(@D)/round.txt
-	$(call eco_gds,eco850,$(@D))
-
-# 900 MHz rounds: repair on sign-off's parasitics; only the nets of new, resized and moved
-# cells are routed again, and their wires are spliced into the round's DEF beside the others
-build/eco900/base/start.spef: build/eco900/base/6_final.odb $(STAMPS)/eco.hash
-	$(call eco_extract,build/eco900/base/6_final.def,$@)
-
-# one 900 MHz round: $(1) the round, $(2) its start database and parasitics
-define eco900_round
-build/eco900/$(1)/6_final.gds: $(2) $$(STAMPS)/eco.hash
+# Rounds that route only the nets of new, resized and moved cells, and splice their wires into
+# the round's DEF beside all others: $(1) revision, $(2) round, $(3) script, $(4) start database
+# and parasitics
+define routed_round
+build/$(1)/$(2)/6_final.gds: $(4) $$(STAMPS)/eco.hash
 	@mkdir -p $$(@D)
-	ECO_START=$(word 1,$(2)) ECO_SPEF=$(word 2,$(2)) ECO_OUT=$$(@D) CLK_PERIOD_PS=$(eco900_PERIOD_PS) \
-	  ECO_SETUP_MARGIN_PS=$(eco900_SETUP_MARGIN_PS) $$(PNR_EXE) -threads $(ECO_THREADS) -exit eco/eco900_$(1).tcl > $$(@D)/round.log 2>&1 \
+	ECO_START=$(word 1,$(4)) ECO_SPEF=$(word 2,$(4)) ECO_OUT=$$(@D) CLK_PERIOD_PS=$($(1)_PERIOD_PS) \
+	  ECO_SETUP_MARGIN_PS=$($(1)_SETUP_MARGIN_PS) $$(PNR_EXE) -threads $(ECO_THREADS) -exit $(3) > $$(@D)/round.log 2>&1 \
 	  || { tail -20 $$(@D)/round.log; exit 1; }
 	if [ -s $$(@D)/touched.txt ]; then \
 	  DEF_FILE=$$(@D)/patched.def TOUCHED_FILE=$$(@D)/touched.txt OUT_DEF=$$(@D)/routed.def \
@@ -104,43 +110,46 @@ build/eco900/$(1)/6_final.gds: $(2) $$(STAMPS)/eco.hash
 	DEF_FILE=$$(@D)/6_final.def ECO_OUT=$$(@D) $$(PNR_EXE) -threads $(ECO_THREADS) -exit eco/round_finish.tcl \
 	  > $$(@D)/finish.log 2>&1 || { tail -20 $$(@D)/finish.log; exit 1; }
 	$$(call eco_extract,$$(@D)/6_final.def,$$(@D)/6_final.spef)
-	ECO_START=$$(@D)/6_final.odb ECO_SPEF=$$(@D)/6_final.spef ECO_OUT=$$(@D) CLK_PERIOD_PS=$(eco900_PERIOD_PS) \
-	  $$(PNR_EXE) -threads $(ECO_THREADS) -exit eco/round_after.tcl > $$(@D)/after.log 2>&1 \
-	  || { tail -20 $$(@D)/after.log; exit 1; }
+	$$(call eco_timing,$$(@D)/6_final.odb,$$(@D)/6_final.spef,$$(@D),after,$($(1)_PERIOD_PS))
+	$(if $($(1)_CHECK_PERIOD_PS),$$(call eco_timing,$(word 1,$(4)),$(word 2,$(4)),$$(@D),before,$($(1)_CHECK_PERIOD_PS)))
+	$(if $($(1)_CHECK_PERIOD_PS),$$(call eco_timing,$$(@D)/6_final.odb,$$(@D)/6_final.spef,$$(@D),after,$($(1)_CHECK_PERIOD_PS)))
 	grep -v "^\(added\|resized\|swapped\|removed\|moved\) " $$(@D)/round.txt
-	$$(call eco_gds,eco900,$$(@D))
+	$$(call eco_gds,$(1),$$(@D))
 endef
-eco900_start_round1 := build/eco900/base/6_final.odb build/eco900/base/start.spef
-eco900_start_round2 := build/eco900/round1/6_final.odb build/eco900/round1/6_final.spef
-eco900_start_round3 := build/eco900/round2/6_final.odb build/eco900/round2/6_final.spef
-$(foreach round,$(eco900_ROUNDS),$(eval $(call eco900_round,$(round),$(eco900_start_$(round)))))
 
-# ECO routing trial on a copy of the routed base: resized cells and new buffers, only their nets
-# routed and spliced, and sign-off's frozen check against the base
-.PHONY: eco-trial signoff-eco-trial
-eco-trial: build/eco_trial/trial/6_final.odb
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
-build/eco_trial/base/6_final.odb: $(RESULTS)/6_final.gds
+# Revision B, round 1: the functional change, its new cells on free sites, their nets routed
+$(eval $(call routed_round,revb,round1,eco/revb_round1.tcl,build/revb/base/6_final.odb build/revb/base/start.spef))
+
+# The points where revision B's layout netlist differs from the base's, register by register,
+# must be exactly those that the change names.
+eco-equiv-revb: build/revb/final/6_final.gds
+	$(MAKE) --no-print-directory equiv-points NUM_CORES=$(ECO_THREADS) EQUIV_GOLDEN=build/revb/base/6_final.v \
+	  EQUIV_CANDIDATE=build/revb/round1/6_final.v EQUIV_PAIR_DIR=build/revb/round1/points POINTS=eco/revb_points.txt
+
+# 850 MHz grade, round 1: repair on the router's parasitics, legalize, reroute, fill
+build/revb-eco850/round1/6_final.gds: build/revb-eco850/base/6_final.odb $(STAMPS)/eco.hash
 	@mkdir -p $(@D)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(@D)/
+	ECO_START=$< ECO_OUT=$(@D) CLK_PERIOD_PS=$(revb-eco850_PERIOD_PS) \
+	  $(PNR_EXE) -threads $(ECO_THREADS) -exit eco/round1.tcl > $(@D)/round.log 2>&1 || { tail -20 $(@D)/round.log; exit 1; }
+	grep -v "^\(added\|resized\|swapped\|removed\|moved\) " $(@D)/round.txt
+	$(call eco_gds,revb-eco850,$(@D))
 
-build/eco_trial/trial/6_final.odb: build/eco_trial/base/6_final.odb $(STAMPS)/eco.hash
-	@mkdir -p $(@D)
-	ECO_START=$< ECO_OUT=$(@D) $(PNR_EXE) -threads $(ECO_THREADS) -exit eco/route_trial.tcl \
-	  > $(@D)/trial.log 2>&1 || { tail -20 $(@D)/trial.log; exit 1; }
-	DEF_FILE=$(@D)/patched.def TOUCHED_FILE=$(@D)/touched.txt OUT_DEF=$(@D)/routed.def \
-	  $(PNR_EXE) -threads $(ECO_THREADS) -exit eco/route_touched.tcl > $(@D)/route.log 2>&1 \
-	  || { tail -20 $(@D)/route.log; exit 1; }
-	python3 scripts/splice_def.py $(@D)/patched.def $(@D)/routed.def $(@D)/touched.txt $(@D)/6_final.def
-	DEF_FILE=$(@D)/6_final.def ECO_OUT=$(@D) $(PNR_EXE) -threads $(ECO_THREADS) -exit eco/round_finish.tcl \
-	  > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
-	head -1 $(@D)/trial.txt
+# 900 MHz grade, round 1: repair on sign-off's parasitics, only touched nets routed
+$(eval $(call routed_round,revb-eco900,round1,eco/eco900_round1.tcl,build/revb-eco900/base/6_final.odb build/revb-eco900/base/start.spef))
 
-signoff-eco-trial: build/eco_trial/trial/6_final.odb
-	signoff run -j $(ECO_THREADS) --only frozen --out build/signoff/eco_route_trial signoff/siljan_txs-trial.toml
-	python3 scripts/rerouted_nets.py build/signoff/eco_route_trial/report.json build/eco_trial/trial/touched.txt
+# each timing round's netlist proved equal to its start's
+define timing_equiv
+eco-equiv-$(1): build/$(1)/final/6_final.gds
+	for round in $($(1)_ROUNDS); do \
+	  $$(MAKE) --no-print-directory equiv-netlists NUM_CORES=$(ECO_THREADS) EQUIV_GOLDEN=build/$(1)/base/6_final.v \
+	    EQUIV_CANDIDATE=build/$(1)/$$$$round/6_final.v EQUIV_PAIR_DIR=build/$(1)/$$$$round/equiv || exit 1; \
+	done
+endef
+$(foreach revision,revb-eco850 revb-eco900,$(eval $(call timing_equiv,$(revision))))
 
-# the touched-cell count and the splice must fail on their bad inputs
+# the touched-cell count, the splice and the rerouted-net count must fail on their bad inputs
 test-eco-checks:
 	! python3 scripts/cells_touched.py tests/cases/eco_start.def tests/cases/eco_overtouched.def
 	@mkdir -p build/checks

@@ -7,6 +7,7 @@ set margin $::env(ECO_SETUP_MARGIN_PS)
 set report [open $out_dir/round.txt w]
 puts $report [format "clk period %.1f ps, setup margin %.1f ps" [get_property [get_clocks clk] period] $margin]
 record_slack $report before
+record_link_mask $report before
 record_units $report before 60
 
 # late paths as the round found them
@@ -74,15 +75,7 @@ foreach name [dict keys $placed] {
     }
   }
 }
-set touched_file [open $out_dir/touched.txt w]
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts $touched_file $name
-}
-close $touched_file
+unroute $touched $out_dir/touched.txt
 
 # edits and the SLVT share
 lassign [count_slvt $block $physical] slvt cells
@@ -98,9 +91,4 @@ foreach {kind names} [list added $added resized $resized swapped $swapped moved 
 }
 close $report
 
-# netlist without physical cells, and the DEF without routing obstructions
-write_verilog -remove_cells $physical $out_dir/6_final.v
-foreach obstruction [$block getObstructions] {
-  odb::dbObstruction_destroy $obstruction
-}
-write_def $out_dir/patched.def
+write_round $block $physical $out_dir

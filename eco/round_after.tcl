@@ -1,11 +1,15 @@
-# Timing of a round's routed result on sign-off's parasitics
+# Timing of a round's start or result on sign-off's parasitics
 
 source eco/round_start.tcl
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "after"}]
+set period [get_property [get_clocks clk] period]
 set report [open $::env(ECO_OUT)/round.txt a]
-record_slack $report after
-record_units $report after 60
+puts $report [format "%s at clk period %.1f ps" $stage $period]
+record_slack $report $stage
+record_link_mask $report $stage
+record_units $report $stage 60
 close $report
 report_checks -path_delay max -corner slow -group_path_count 30 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $::env(ECO_OUT)/paths_after.rpt
+  -fields {fanout cap slew} -digits 1 > $::env(ECO_OUT)/paths_${stage}_$period.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 \
-  -fields {fanout cap slew} -digits 1 > $::env(ECO_OUT)/hold_after.rpt
+  -fields {fanout cap slew} -digits 1 > $::env(ECO_OUT)/hold_${stage}_$period.rpt

@@ -29,8 +29,8 @@ proc hold_fixed_cells {block} {
 
 # Cells added, resized, swapped to another Vt and removed since the start. Repair must keep to
 # the edits that a revision allows, so a removed cell or a new cell other than a buffer stops
-# the round.
-proc list_edits {block start_cells} {
+# the round; a functional round (added any) may add any cell.
+proc list_edits {block start_cells {added buffers}} {
   set edits [dict create added {} resized {} swapped {} removed {}]
   set current {}
   foreach inst [$block getInsts] {
@@ -58,7 +58,7 @@ proc list_edits {block start_cells} {
   if {[llength $removed]} {
     error "repair removed [llength $removed] cells, first [lindex $removed 0]"
   }
-  foreach name [dict get $edits added] {
+  foreach name [expr {$added eq "any" ? {} : [dict get $edits added]}] {
     set master [[[$block findInst $name] getMaster] getName]
     if {![string match BUF* $master]} {
       error "repair added $name, a $master and no buffer"
@@ -214,4 +214,26 @@ proc clear_site {blocked occupied height x y width self} {
     }
   }
   return 1
+}
+
+# touched nets lose their wires, and the list tells the router which to route again
+proc unroute {touched file_name} {
+  set file [open $file_name w]
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts $file $name
+  }
+  close $file
+}
+
+# netlist without physical cells, and the DEF without routing obstructions
+proc write_round {block physical out_dir} {
+  write_verilog -remove_cells $physical $out_dir/6_final.v
+  foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_def $out_dir/patched.def
 }

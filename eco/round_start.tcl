@@ -50,3 +50,18 @@ proc record_units {report stage within} {
     puts $report [format "%-6s unit %-24s worst %7.1f ps, %d endpoints within %.0f ps" $stage $unit {*}$figures $within]
   }
 }
+
+# worst setup slack at SS into the scheduler's link credit mask
+proc record_link_mask {report stage} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 200 \
+    -group_path_count 100000 -endpoint_path_count 1] {
+    if {[regexp {^u_sched\.link_ok\[} [get_full_name [get_property $path endpoint]]]} {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  if {$worst == 1e9} {
+    error "no path into u_sched.link_ok within 200 ps"
+  }
+  puts $report [format "%-6s link mask worst %7.1f ps at SS (u_sched.link_ok)" $stage $worst]
+}

@@ -1,4 +1,4 @@
-# Hand-off views of a routed revision: make views, or make views REVISION=eco850 (or eco900)
+# Hand-off views of a routed revision: make views REVISION=revb (or revb-eco850, revb-eco900)
 #
 # Each revision's views come from its own routed database (FINAL_DIR of the Makefile) at its
 # own period, and land in build/views/REVISION. Parasitics are extracted from the DEF as
