@@ -284,3 +284,64 @@ Both are settled in the specification text, and the design is unchanged.
      - ``push``, three windows with two links waiting in bank 3. With
        ``+links_waiting=3`` and ``4`` the run reports waits of 4 and 287
        cycles.
+
+Revision B
+----------
+
+Release 1.1 left a gap in the link credit rules, and the review of revision B
+found two more cases in the plan of the change and one in its first layout.
+
+.. list-table:: review of revision B
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 9
+     - Link 2 goes down in mid-traffic. A link is enabled by a write of
+       ``LINK_CREDIT[k]`` and disabled only by a core reset, so the only way
+       to stop link 2's grants clears every port's bucket, list and exchange,
+       and the pending exchanges of links 0, 1 and 3 are lost with it.
+     - high
+     - Bit 30 of a ``LINK_CREDIT[k]`` write disables the link alone (the
+       Siljan-TXS interface, section Link credit).
+     - the bench's link disable cases (Siljan-TXS verification, section
+       Runs)
+   * - 10
+     - The mask for the next pick takes ``enabled | load``. With a disable
+       bit added on its own, a disabling write to a link that is already
+       down opens the mask for the cycle after the write, and one pick goes
+       to the link.
+     - medium
+     - The masks take the enable's next state, which is the load's choice
+       or else the enable.
+     - the bench's case of a disabling write to a disabled link
+   * - 11
+     - Firmware writes the login credit again as soon as it has disabled
+       the link. Grants picked before the disable are still in the output
+       buffer or in flight, and their frames are charged to the new login
+       credit, so the counter ends below what the MAC can accept. A group
+       moved to another link at once can send an exchange's later bursts
+       before its earlier ones on the old link.
+     - medium
+     - IDLE in ``LINK_CREDIT[k]`` reads 1 once the disabled link holds no
+       grant, and firmware re-enables the link or moves its groups only then.
+     - the bench's IDLE and re-enable cases
+   * - 12
+     - The functional round first tapped the enable flops' and the output
+       registers' outputs with new gates at the middle of their pins, up to
+       70 um away. At 1,111.1 ps the link credit mask read -46.9 ps (from
+       +1.7 ps on the base) and the enqueue handles -74.1 ps, through the
+       flops' added wire.
+     - high
+     - Each new cell sits beside the driver of its latest input, and the
+       output registers are tapped behind the buffers that already drive
+       them. Where a new inverter drives the wire across to the enable, it
+       is an x3: with an x1, sign-off's slew check read 0.332 ns against
+       0.32 ns.
+     - the functional round's timing at 1,111.1 ps (runs/revb_round1.rst),
+       and sign-off's ``electrical`` check on revision B
+

@@ -543,11 +543,23 @@ the registered mask one cycle later, so a returned credit can serve a pick
 three cycles after ``crd_return``.
 
 A core reset disables every link, and a disabled link is neither picked nor
-counts returns, which are registered at the pin. Writing ``LINK_CREDIT[k]`` loads the counter and enables the
-link. Firmware writes it only once the MAC has returned every credit of
-grants sent before the reset. The grants lost in a reset are forgotten by the
-block, so a return of their credit after the write would leave the counter
+counts returns, which are registered at the pin. Writing ``LINK_CREDIT[k]``
+loads the counter and enables the link, or, with bit 30 set, disables it.
+Firmware enables a link only once the MAC has returned every credit of grants
+sent before, with the login value. The grants lost in a reset are forgotten by
+the block, so a return of their credit after the write would leave the counter
 permanently above what the MAC can accept.
+
+A link is disabled when it goes down (loss of sync, a link reset, a logout)
+without touching the other three. The enable's next state is the load's
+choice, enable or disable, or else the enable itself, and the masks for the
+next pick take that next state, so no pick goes to the link from the cycle
+after the write. Grants already picked stay shown on the link's grant port
+until taken, and IDLE in ``LINK_CREDIT[k]`` tells firmware when the link holds
+none. IDLE is the disabled link's empty output register: every pick for a
+disabled link was made at the latest in the write's cycle and reaches the
+output buffer five cycles later, long before another APB access reaches the
+core. The Siljan-TXS interface, section Link credit, gives the rules.
 
 Registers and the APB bridge
 ----------------------------
@@ -984,3 +996,41 @@ adds buffers only where swaps fall short. Only the nets of cells that a round
 adds, resizes or moves are routed again. Every other net keeps its wires, the
 clock nets above all, so the clock tree's arrivals stay as signed off. Its
 first round swapped ten cells and routed nothing.
+
+Revision B
+----------
+
+Revision B adds the link disable and the IDLE field of ``LINK_CREDIT[k]``, and
+``ID`` reads 0x5458_0002 (the Siljan-TXS interface, section Link credit). It is
+the late change of a block whose layout is done, so it is made as a functional
+ECO on the routed base of release 1.1 and changes the layout only where the
+function lives. rtl/ holds revision B. The frozen RTL is rtl/ with
+``eco/revb.patch`` applied in reverse, and the base is rebuilt from it with the
+frozen scripts, equal to release 1.1's routed base. Revision B's own synthesis
+runs in a folder of its own, and sign-off compares revision B's layouts with it.
+
+The outcomes of the change were chosen for the fewest cells and no new flop.
+A disabling write also loads the counter, as every write does, so the load
+decode stays as it is. The masks take the enable's next state, which exists
+already, and IDLE is decoded from the enable and the output register's valid
+bit, which covers the whole buffer since its FIFO only fills behind a valid
+output register. The change touches the next state of eleven registers: the
+four enables, the four ``link_ok`` masks of the scheduler, and bits 0, 1 and
+29 of the register read response.
+
+The functional round (``eco/revb_round1.tcl``) finds the nets it needs by
+query from register names and the shape of the logic around them: the
+enable's next state, the links' load decodes, the read qualifier of the
+response, the decode of the ``ID`` address and the output registers' valid.
+It adds gates and reconnects loads, and moves, removes or resizes no start
+cell. Each new cell sits beside the driver of its latest input, so that a
+weak or late net grows by a short stub, and goes to the nearest site clear of
+other nets' M2 wires and V1 and V2 vias. Only the nets of new and reconnected
+pins are routed, every other net keeping its release 1.1 wires. The round
+times its result at 1,219.5 ps and at 1,111.1 ps, where the scheduler's link
+credit mask must keep the slack that it has on the base, since the 900 MHz
+grade can only swap, size and buffer.
+
+Revision B's 850 and 900 MHz grades are made as release 1.1's were, by timing
+rounds on revision B's routed layout, with the same limits. The functional and
+timing rounds together may touch at most 3% of the base's standard cells.

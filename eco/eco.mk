@@ -113,6 +113,7 @@ build/$(1)/$(2)/6_final.gds: $(4) $$(STAMPS)/eco.hash
 	$$(call eco_timing,$$(@D)/6_final.odb,$$(@D)/6_final.spef,$$(@D),after,$($(1)_PERIOD_PS))
 	$(if $($(1)_CHECK_PERIOD_PS),$$(call eco_timing,$(word 1,$(4)),$(word 2,$(4)),$$(@D),before,$($(1)_CHECK_PERIOD_PS)))
 	$(if $($(1)_CHECK_PERIOD_PS),$$(call eco_timing,$$(@D)/6_final.odb,$$(@D)/6_final.spef,$$(@D),after,$($(1)_CHECK_PERIOD_PS)))
+	$(if $($(1)_CHECK_PERIOD_PS),python3 scripts/link_mask_kept.py $$(@D)/round.txt $($(1)_CHECK_PERIOD_PS))
 	grep -v "^\(added\|resized\|swapped\|removed\|moved\) " $$(@D)/round.txt
 	$$(call eco_gds,$(1),$$(@D))
 endef
@@ -149,10 +150,12 @@ eco-equiv-$(1): build/$(1)/final/6_final.gds
 endef
 $(foreach revision,revb-eco850 revb-eco900,$(eval $(call timing_equiv,$(revision))))
 
-# the touched-cell count, the splice and the rerouted-net count must fail on their bad inputs
+# the touched-cell count, the splice, the rerouted-net count and the link mask's slack must
+# fail on their bad inputs
 test-eco-checks:
 	! python3 scripts/cells_touched.py tests/cases/eco_start.def tests/cases/eco_overtouched.def
 	@mkdir -p build/checks
 	! python3 scripts/splice_def.py tests/cases/splice_patched.def tests/cases/splice_scratch_unheld.def \
 	  tests/cases/splice_touched.txt build/checks/splice_bad.def
 	! python3 scripts/rerouted_nets.py tests/cases/rerouted_report.json tests/cases/splice_touched.txt
+	! python3 scripts/link_mask_kept.py tests/cases/link_mask_lost.txt 1111.1

@@ -266,6 +266,7 @@ reconnect $bit1 B [add_cell AND2x2_ASAP7_75t_R eco_id_bit1 [list A [pin_net $bit
 # inverted credit address is the OR input of its inverted load that the four links do not share.
 # The enable's and the output register's outputs start late paths, so each is tapped by a gate
 # beside its driver, the output register's behind the buffer or inverter that already drives it.
+# A new inverter there drives the wire across to the enable, some 70 um, so it is an x3.
 set busy {}
 set not_credit {}
 for {set link 0} {$link < 4} {incr link} {
@@ -277,7 +278,7 @@ for {set link 0} {$link < 4} {incr link} {
     if {$valid eq "NULL"} {
       error "link $link: the output register drives neither buffer nor inverter"
     }
-    set empty [add_cell INVx1_ASAP7_75t_R eco_idle_valid_$link [list A $valid] $valid]
+    set empty [add_cell INVx3_ASAP7_75t_R eco_idle_valid_$link [list A $valid] $valid]
   }
   lappend busy [add_cell NAND2x1_ASAP7_75t_R eco_idle_$link [list A $disabled B $empty] $disabled]
 }
