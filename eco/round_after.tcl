@@ -2,7 +2,7 @@
 
 source eco/round_start.tcl
 set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "after"}]
-set period [get_property [get_clocks clk] period]
+set period [format %.1f [get_property [get_clocks clk] period]]
 set report [open $::env(ECO_OUT)/round.txt a]
 puts $report [format "%s at clk period %.1f ps" $stage $period]
 record_slack $report $stage
