@@ -34,13 +34,25 @@ pick, refill, alarm, credit return and APB write is applied in cycle order.
 It keeps each bucket as an interval that covers every order that the
 specification leaves free (an alarm's update against a refill, an APB write
 against a refill). A pick is legal only if the bucket can be positive at it,
-counting refills from 4 cycles before, and if no alarm of the port blocks it
-from 3 cycles after the alarm until a refill after the update. A link may be
-picked only while its counter, less one frame for each grant that can still
-be in flight, can be above zero.
+counting a refill from 5 cycles after its counter value, and if no alarm of the
+port blocks it from 3 cycles after the alarm until a refill after the update. A
+link may be picked only while it is enabled and its counter, less one frame for
+each grant that can still be in flight, can be above zero.
 
-Exact picks give two more rules: at most one pick in a cycle, and a lane at
-most once in four cycles. In steady windows the fairness tests check the
+A write of ``LINK_CREDIT`` takes effect somewhere in its access. After a
+disabling write the model allows picks of the link up to the end of the access
+and none after it, and a disabling write to a link that is already disabled
+allows none at all. The counter of a disabled link is kept as a range, from
+the loaded value less every grant that can have been in flight at the write,
+up to the loaded value. Returns to a disabled link are ignored, and returns
+during an enabling write widen the range, because they may fall before its
+load. IDLE is checked against what the bench saw of ``gnt_valid`` over the
+read: 1 if the link is disabled and ``gnt_valid`` stayed low, 0 if the link is
+enabled or ``gnt_valid`` stayed high, and not compared if it changed.
+
+Exact picks give three more rules: at most one pick in a cycle, a lane at
+most once in four cycles, and never at lane phases 2, 4 and 7, which the
+refill keeps free. In steady windows the fairness tests check the
 round robin directly. Each lane's link pointer, each (link, lane) group
 pointer and each (lane, group) port pointer must pick the next member of its
 candidate set after the one it picked before. Where a link keeps a pickable
@@ -53,7 +65,9 @@ port at or above it must be dropped and counted.
 
 ``CTX_*``, ``LINK_CREDIT`` and ``STATUS`` reads are checked when the model
 reaches the end of the access. A read of ``CTX_TOKENS`` must lie within the
-bucket's values over the access.
+bucket's values over the access. Every read drives ``apb_pwdata`` with a
+pattern that no field holds, so that a read which also writes its field shows
+at the next read of it.
 
 Runs
 ----
@@ -126,8 +140,8 @@ Runs
        made eligible once by its refill and once by a ``CTX_TOKENS`` write,
        with the latency of each. Login credit 8 with 16-frame bursts
        on link 1, the MAC holding its credits in mid-traffic, and the counter
-       read while negative.
-     - R10
+       read while negative. Then the link disable cases of the next section.
+     - R10, R15, R16
    * - ``+test=core_reset +seed=8``
      - Core reset at its minimum length with link 0 stalled and full and link
        3 idle; an enqueue and an event waiting through the clear go in its
@@ -139,14 +153,17 @@ Runs
        ``presetn``; both resets together in mid-traffic. With ``scan_mode``
        high and ``scan_en`` low, ``rst_n`` resets the core at the next edge,
        as the Siljan-TXS integration, section Scan, gives for test
-       mode.
+       mode. Link 1 is disabled before the first reset, and
+       ``LINK_CREDIT`` is read in the first ``pclk`` cycle after ``rst_n``
+       rises and after a third ``presetn``.
      - R11, R12, R13, case 3
    * - ``+test=apb_reset +seed=9``
      - The register map: reset values, field widths, ``apb_pslverr`` for
-       missing, unaligned and read-only addresses. ``presetn`` alone in
-       mid-traffic. ``presetn`` and then ``rst_n`` swept over one access in
-       steps of 1.37 ns and 2.3 ns; the access ends or errs and the next one
-       returns its own data.
+       missing, unaligned and read-only addresses. The context fields of a
+       port in each lane are read with write data on the bus, then again.
+       ``presetn`` alone in mid-traffic. ``presetn`` and then ``rst_n`` swept
+       over one access in steps of 1.37 ns and 2.3 ns; the access ends or
+       errs and the next one returns its own data.
      - R13
    * - ``+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10``
      - Both resets at their minimum length from a random state, register and
@@ -174,6 +191,132 @@ The same twelve runs also pass at both ends of the accepted range, 640 and
 1,024 ports (R14). ``scripts/bench.sh --num-ports N`` builds the bench at that
 size, and ``make bench-range`` runs both sizes in the test command. Sign-off's
 bench runs at the built 896.
+
+Link disable
+------------
+
+Revision B adds the link disable of the Siljan-TXS interface specification,
+section Link credit, and the rows of its meeting points table that come with
+it. The cases run in the credit run on four ports of each link, one in each
+lane, with groups g on link g mod 4. The model's rules above check every grant
+of these cases, and each case adds the checks below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - Case
+     - What it checks
+     - Run
+   * - Disable in mid-traffic, on each link in turn
+     - No grant of the link is picked after the write. In the 300 cycles
+       that follow, the other three links still take one grant per cycle and
+       the disabled link shows nothing.
+     - credit
+   * - Credit returns on a disabled link
+     - Returns run in every cycle from 8 cycles before the disabling write
+       to well after it, and 40 more follow. The counter read afterwards lies
+       between 0 less the grants in flight and 0.
+     - credit
+   * - Disable with grants held
+     - ``gnt_ready[1]`` is held low until link 1's buffer is full, then the
+       link is disabled. ``gnt_valid[1]`` stays high with unchanged data for
+       100 cycles. Random ``gnt_ready`` then takes exactly the 8 grants of
+       the buffer.
+     - credit
+   * - IDLE
+     - IDLE reads 0 on every enabled link in every run, 0 on link 1 while
+       its grants are held, and 1 on every disabled link once its buffer is
+       empty, after every core reset included.
+     - all
+   * - Re-enable with a new login credit
+     - After IDLE, each link is enabled again with a login credit of 12 to
+       27 while the MAC returns nothing. The counter then reads the login
+       credit less the frames granted since, and every port of the link is
+       granted again, in enqueue order. On link 2 a login credit of 24 gives
+       exactly 24 one-frame grants.
+     - credit
+   * - Disabling write meeting a pick
+     - Link 2 alone is picked in every cycle while it is disabled by a write
+       that loads 500, so that only the disable can stop the picks. Its last
+       pick must fall in the cycle W of the write, which an enabling write
+       with a return in every cycle places from the bridge's request (the
+       counter holds the returns from W on).
+     - credit
+   * - Credit return meeting a write
+     - The returns of the first case meet every disabling write and must all
+       be lost. For an enabling write, the returns counted give W, which the
+       case above holds against the disabling write's last pick.
+     - credit
+   * - ``GROUP_LINK`` moves a group off a disabled link
+     - Once IDLE reads 1 on link 2, group 6 moves to link 0, and its ports
+       are granted there within 60 cycles.
+     - credit
+   * - ``GROUP_LINK`` moves a group onto a disabled link
+     - Group 6 moves back to disabled link 2. Its ports get no grant, and
+       link 0 goes on with at least 90 grants in 100 cycles.
+     - credit
+   * - Disabling write to a disabled link
+     - Four disabling writes with counts 100 to 103 go to disabled link 2
+       while its ports are eligible and backlogged. No pick goes through,
+       and the counter reads 103.
+     - credit
+   * - Core reset with a link disabled
+     - Link 1 is disabled with a count of 0x123 in mid-traffic before a core
+       reset. Every link then reads disabled, with counter 0 and IDLE 1.
+     - core_reset
+   * - APB access in the first cycle after each reset
+     - ``LINK_CREDIT[1]`` is read in the first ``pclk`` cycle after
+       ``rst_n`` rises, and ``LINK_CREDIT[2]`` in the first after
+       ``presetn`` rises. Both end without ``apb_pslverr`` and return the
+       link's state. The context write and read after each reset stay as
+       before.
+     - core_reset
+
+Each configuration of revision B draws its own mutants, and sign-off's bench,
+coverage and mutant checks passed on each with the cases above. The figures
+come from runs with ``--only lock,design,bench,coverage,mutants``, whose
+folders are named under ``build/signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Run folder
+     - Bench
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``siljan_txs-revb`` (820 MHz)
+     - ``h_tb_revb``
+     - 12 of 12
+     - 99.2%
+     - 99.4%
+     - 30 of 30
+     - 20 of 20
+   * - ``siljan_txs-revb-eco850``
+     - ``h_tb_eco850``
+     - 12 of 12
+     - 99.2%
+     - 99.4%
+     - 30 of 30
+     - 20 of 20
+   * - ``siljan_txs-revb-eco900``
+     - ``h_tb_eco900``
+     - 12 of 12
+     - 99.2%
+     - 99.4%
+     - 30 of 30
+     - 20 of 20
+
+The three configurations drew the same 50 mutants, and the lines and branches
+left uncovered are the same in every run: the descriptor bank's branch for a
+full link buffer (``txs_desc_bank.sv:165``) and the token lane's clamp of a
+charge below the 24-bit range (``txs_token_lane.sv:217``). Each control draw
+holds release 1.1's 900 MHz survivor, lane 2's ``access_write`` stuck at 1,
+which the bench now catches. The meeting case found W 2 cycles after the
+bridge's request at all three clock periods.
 
 Figures
 -------
@@ -348,11 +491,11 @@ for a port at or above ``NUM_PORTS`` is seen through ``ENQ_DROPS``,
 read through the interface, so a drop that still wrote its token or list
 word would go unseen.
 
-The reference model lets a port that a refill makes eligible be picked from
-t+4, one cycle earlier than the design, which blocks t+4 for the lane's next
-refill (the interface specification, section Token buckets and refill). The
-bench therefore does not check that block itself. The credit run's refill
-figure measures its effect, 7 cycles from the refill's write to the grant.
+The reference model once let a port that a refill makes eligible be picked
+from t+4. It now allows t+5, as the Siljan-TXS interface specification,
+section Token buckets and refill, gives, and every exact pick is also held to
+the lane phases that the refill keeps free. The block of t+4 is therefore
+checked by the bench itself.
 
 Six mutants of an earlier bench, four of the sign-off draw and two of the
 control draw, passed every run. Each now has a case of its own, and the
@@ -391,14 +534,37 @@ all six, with 30 of 30 and 20 of 20 caught in all.
      - three groups in every (link, lane) pair
      - fairness
 
-The 900 MHz revision's sign-off draws its own mutants, and one of its control draw survives:
-``txs_token_lane.sv:359``, lane 2's ``access_write`` stuck at 1, so that every context
-access in that lane writes. A read then also writes into the field that it reads the APB
-write data that came with the read transfer. The bench catches 19 of the 20 in that draw and
-30 of 30 in the other, above both bars. The bench and the reference model are held unchanged
-for that revision, so the case that would catch it is not yet written: a read of a lane 2
-context field with write data on the bus that differs from the field, followed by a second
-read of that field.
+The 900 MHz revision of release 1.1 drew one more survivor in its control
+draw: ``txs_token_lane.sv:359``, lane 2's ``access_write`` stuck at 1, so that
+every context access in that lane writes. A read then also writes the APB
+write data of the read transfer into the field that it reads. The apb_reset
+run now reads each context field of a port in every lane with the field's
+complement on ``apb_pwdata`` and then reads it again, and every other read
+carries a pattern on ``apb_pwdata`` too.
+
+The link disable cases leave these gaps. The cycle W of a ``LINK_CREDIT``
+write is not seen at the ports, and the model takes it anywhere in the access,
+so outside the meeting case a disable that closed the link a cycle late would
+pass. The meeting case places W from an enabling write's returns in the same
+run. That assumes that the core takes every ``LINK_CREDIT`` write at the same
+distance from the bridge's request, which held at 2 cycles in every run. After a
+disable in mid-traffic the counter is checked only as a range, because grants
+in flight at W are charged after the load, so the charge of the pick in W
+itself is not checked on its own. A disabling write that loads 0 also closes
+the link for lack of credit, and only the meeting case (a load of 500) and the
+writes to a disabled link (100 to 103) tell the enable from the credit. IDLE is
+not compared over a read in which ``gnt_valid`` changed, so an IDLE that follows
+the buffer a few cycles late would pass. The bench moves a group off a disabled
+link only once IDLE reads 1, as firmware must, so the order of grants after an
+early move, which the specification leaves open, is not checked.
+
+Two hand-made mutants of the link masks (``tests/cases/link_mask_open.patch``
+and ``link_mask_late.patch``), tried with ``scripts/bench.sh --rtl``, showed
+why the meeting case loads 500. Release 1.1's
+mask (enable or load) fails the disabling writes to the disabled link. The mask
+from the present enable instead of its next state let one more pick through in
+W+1, and passed while the meeting write loaded 0, because the load of 0 closed
+the link by its credit. With the load of 500 it fails the meeting case.
 
 The scan-mode case drives ``scan_mode`` but keeps ``scan_en`` low, so the
 netlist's chains never shift and the same case holds at gate level.
