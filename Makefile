@@ -269,6 +269,19 @@ test-checks:
 	  EQUIV_CANDIDATE=$(REVB_BUILD)/synth/siljan_txs.v EQUIV_PAIR_DIR=$(BUILD)/revb_points_short \
 	  POINTS=tests/cases/revb_points_short.txt
 
+# The bench's credit run must fail on each link mask mutant. Two bench builds take about ten
+# minutes, so this stays out of make test.
+BENCH_MASKS := link_mask_open link_mask_late
+.PHONY: test-bench-masks
+test-bench-masks:
+	for mutant in $(BENCH_MASKS); do \
+	  rm -rf build/checks/$$mutant && mkdir -p build/checks/$$mutant && cp -r rtl build/checks/$$mutant/rtl && \
+	  patch -s -p1 -d build/checks/$$mutant < tests/cases/$$mutant.patch && \
+	  ! scripts/bench.sh --rtl build/checks/$$mutant/rtl --build build/checks/$$mutant/tb +test=credit +seed=7 \
+	    > build/checks/$$mutant/bench.log 2>&1 || { tail -5 build/checks/$$mutant/bench.log; exit 1; }; \
+	  grep -h "BENCH FAIL" build/checks/$$mutant/bench.log; \
+	done
+
 # the bench at both ends of the NUM_PORTS range, built without optimization to take minutes
 bench-range:
 	status=0; \
