@@ -11,8 +11,8 @@ them.
 Clocks
 ------
 
-``clk`` is the core clock, 820 MHz in the base revision, 850 MHz and 900 MHz
-in the two faster ones. ``pclk`` is the APB clock at 100 MHz and may have any phase or
+``clk`` is the core clock, 820 MHz in revision B's base grade, 850 MHz and
+900 MHz in its two faster grades. ``pclk`` is the APB clock at 100 MHz and may have any phase or
 frequency relation to ``clk``, since every crossing inside the block is
 synchronized. ``clk`` enters on the west edge near the south-west corner,
 and ``pclk`` sits with the APB pins on the west edge.
@@ -59,7 +59,10 @@ After a core reset, firmware brings the block up in this order:
    ports these are groups 0 to 13, and groups 14 and 15 hold no ports.
 5. For each link, once its MAC is idle and has returned every credit of
    grants sent before the reset, write ``LINK_CREDIT[k]`` with the login
-   credit. This enables the link.
+   credit and bit 30 low. This enables the link.
+
+``ID`` reads 0x5458_0002 in revision B, whose ``LINK_CREDIT[k]`` has the disable
+bit and IDLE. Release 1.1's block reads 0x5458_0001.
 
 Enqueues can start as soon as ``enq_ready`` is high, and exchanges wait until
 their port is eligible and their link is enabled. Rates count in bytes per
@@ -81,6 +84,25 @@ the MAC has returned every credit of earlier grants. A credit that arrives
 after that write for a frame sent before the reset would leave the counter
 too high for good. The same rule holds for any later write of
 ``LINK_CREDIT[k]``, for example after a new login.
+
+When a link goes down (loss of sync, a link reset, a logout), firmware stops
+its grants without touching the other three links:
+
+1. Write ``LINK_CREDIT[k]`` with bit 30 high and [15:0] zero. No pick goes to
+   the link from the cycle after the core takes the write, and its credit
+   returns are ignored.
+2. Read ``LINK_CREDIT[k]`` until bit 29 (IDLE) is set. Until then the link
+   still shows the grants picked before the write, and its transmit engine
+   takes and drops those it can't send.
+3. Once IDLE is set and the MAC's link reset is done, either write
+   ``LINK_CREDIT[k]`` with the new login credit and bit 30 low, or move the
+   link's groups to another link with ``GROUP_LINK``.
+
+A re-enable before IDLE would charge the frames of grants picked before the
+disable to the new login credit, and a group moved before IDLE could send an
+exchange's later bursts before its earlier ones left on the old link. The
+ports of a disabled link's groups keep their exchanges and are picked again
+once the link is enabled or their group moved.
 
 Grant interface
 ---------------
@@ -171,16 +193,16 @@ The macros are counted at 3 mW for each ``fakeram7_256x32``, 5 mW for each
 ``fakeram_256x64`` and 8 mW for each ``fakeram_256x128``, 64 mW for the
 twelve. On the testbench's sustained workload at TT the whole block draws 104.2 mW at
 820 MHz, 105.7 mW at 850 MHz and 107.9 mW at 900 MHz, the macros included, and the static
-drop is at most 2.08% of the supply (run records Sign-off of both revisions and release 1.0,
-and Release 1.1).
+drop is at most 2.08% of the supply (run record Release 1.2).
 
 Hand-off views
 --------------
 
-The chip takes Siljan-TXS as a hard macro in any revision. ``make views``
-builds the views of the 820 MHz base from its routed database, and
-``make views REVISION=eco850`` or ``REVISION=eco900`` those of the 850 MHz or
-900 MHz revision from its ECO's database. They land in ``build/views/REVISION``
+The chip takes Siljan-TXS as a hard macro in any grade of revision B.
+``make views REVISION=revb`` builds the views of the 820 MHz grade from its
+routed database, and ``REVISION=revb-eco850`` or ``REVISION=revb-eco900`` those
+of the 850 MHz or 900 MHz grade. Release 1.1's views are built from its own
+commit. They land in ``build/views/REVISION``
 and are not committed. Each build ends with a check of the views against the
 routed layout and against each other.
 
@@ -210,8 +232,8 @@ routed layout and against each other.
    * - SDC
      - ``siljan_txs_func.sdc``, ``siljan_txs_shift.sdc``
      - the constraints of both modes as read on the routed layout, written
-       out whole, with ``clk`` at 1,219.5 ps in the base, 1,176.5 ps in the
-       850 MHz revision and 1,111.1 ps in the 900 MHz one
+       out whole, with ``clk`` at 1,219.5 ps in the 820 MHz grade, 1,176.5 ps
+       in the 850 MHz grade and 1,111.1 ps in the 900 MHz one
 
 The kit ships no layout for its SRAM macros, so their twelve cells in the GDS
 are empty, and the chip's GDS merge must allow that.
@@ -278,11 +300,11 @@ Port budgets count from the mean arrival of ``clk`` at the block's port
 registers. The transmit engines' registers must therefore be clocked that
 much later than the block's ``clk`` pin, and so must the MACs' and the command
 engine's. The figures below come from ``make check-clock`` on the routed layouts of
-release 1.1, without derates, on parasitics extracted as sign-off extracts them (run record
-Release 1.1). All three revisions give the same figures: the 850 MHz round made no edit, and
-the 900 MHz round swapped the Vt of ten data-path cells and left every wire, clock wires
-included, as it was. Release 1.0 read these figures on the flow's own extraction, which gave
-327.9 ps of insertion and 62.8 ps of skew at SS.
+revision B in run 18, without derates, on parasitics extracted as sign-off extracts them
+(run record Release 1.2). All three grades give the same figures: the functional round left
+every clock wire as it was, the 850 MHz round made no edit, and the 900 MHz round swapped the
+Vt of ten data-path cells. Against release 1.1 the latest register and the SRAM pins arrive
+0.1 ps later at SS, through the coupling of the functional round's new wires.
 
 .. list-table::
    :header-rows: 1
@@ -293,23 +315,23 @@ included, as it was. Release 1.0 read these figures on the flow's own extraction
      - Insertion delay
      - Skew
    * - SS
-     - 300.9 to 330.5 ps
-     - 268.4 to 296.6 ps
-     - 330.5 ps
+     - 300.9 to 330.6 ps
+     - 268.5 to 296.7 ps
+     - 330.6 ps
      - 62.1 ps
    * - TT
-     - 220.8 to 251.3 ps
-     - 202.7 to 226.6 ps
+     - 220.9 to 251.3 ps
+     - 202.8 to 226.6 ps
      - 251.3 ps
      - 48.5 ps
    * - FF
      - 174.9 to 205.7 ps
-     - 165.6 to 186.2 ps
+     - 165.6 to 186.3 ps
      - 205.7 ps
      - 40.1 ps
 
 Sign-off's mean arrival at the port registers is 304 ps at SS, 228 ps at TT and 185 ps at
-FF in every revision, with 19 ps of port skew. The timing models carry the tree of the layout that they were
+FF in every grade, with 19 ps of port skew. The timing models carry the tree of the layout that they were
 written from, in their clock tree arcs on ``clk`` and ``pclk``.
 
 Supply
@@ -381,9 +403,9 @@ twelve SRAMs, and the ``func`` SDC must have the revision's period.
    :header-rows: 1
 
    * - Figure
-     - Base
-     - 850 MHz revision
-     - 900 MHz revision
+     - 820 MHz grade
+     - 850 MHz grade
+     - 900 MHz grade
    * - signal pins in the LEF
      - 503 (south 18, west 183, east 264, north 38)
      - 503, the same
@@ -397,45 +419,45 @@ twelve SRAMs, and the ``func`` SDC must have the revision's period.
      - 608
      - 608
    * - ``clk`` to output at 10 fF, SS
-     - 463.1 to 644.7 ps
-     - 463.1 to 644.7 ps
-     - 463.1 to 644.7 ps
+     - 463.2 to 645.0 ps
+     - 463.2 to 645.0 ps
+     - 463.2 to 645.0 ps
    * - ``clk`` to output at 10 fF, FF
-     - 264.1 to 353.4 ps
-     - 264.1 to 353.4 ps
-     - 264.1 to 353.4 ps
+     - 264.2 to 353.5 ps
+     - 264.2 to 353.5 ps
+     - 264.2 to 353.5 ps
    * - ``clk`` tree in the model, latest, SS and FF
-     - 337.3 and 207.3 ps
-     - 337.3 and 207.3 ps
-     - 337.3 and 207.3 ps
+     - 337.4 and 207.3 ps
+     - 337.4 and 207.3 ps
+     - 337.4 and 207.3 ps
    * - worst slack in the model sessions, setup at SS
-     - +97.9 ps at 1,219.5 ps (sign-off +89.1 ps)
-     - +54.9 ps at 1,176.5 ps (sign-off +55.4 ps)
-     - +6.1 ps at 1,111.1 ps (sign-off +6.1 ps)
+     - +97.9 ps at 1,219.5 ps (sign-off +89.6 ps)
+     - +54.9 ps at 1,176.5 ps (sign-off @E850@)
+     - +6.3 ps at 1,111.1 ps (sign-off +6.3 ps)
    * - worst hold slack in the model sessions, FF
-     - -7.8 ps (sign-off +9.6 ps)
-     - -7.8 ps (sign-off +9.6 ps)
-     - -7.8 ps (sign-off +9.6 ps)
+     - -7.8 ps (sign-off +10.7 ps)
+     - -7.8 ps (sign-off +10.7 ps)
+     - -7.8 ps (sign-off +10.7 ps)
    * - SLVT cells
      - 0
      - 0
-     - 5 of 58,393 (0.01%)
+     - 5 of 58,410 (0.01%)
    * - nets in the SPEF
-     - 59,617
-     - 59,617
-     - 59,617
+     - 59,634
+     - 59,634
+     - 59,634
    * - ``func`` SDC period of ``clk``
      - 1,219.5 ps
      - 1,176.5 ps
      - 1,111.1 ps
 
-The base and 850 MHz figures come from ``make views`` and ``make views REVISION=eco850`` on
-the clean checkout of release 1.0 (commit ``17e32ce``), about 80 s each on two threads, and
-the 900 MHz figures from ``make views REVISION=eco900`` at commit ``2f6af70``, whose layout
-is the one of release 1.1. Its models show the same input hold as the others'. The models
-are written from the ``func`` SDC without its driving cells, so the sessions that write them
-see ideal input edges. The worst hold paths there start at input ports: ``scan_in[3]`` into
-a scan input reads -7.8 ps, and two ``enq_data`` bits into the exchange register -1.6 ps.
-Sign-off, with the specified BUFx2 driver on every input, reads +9.6 ps. The chip's drivers
+The figures come from ``make views REVISION=revb``, ``revb-eco850`` and ``revb-eco900`` on
+the layouts that ``make`` builds from commit ``57b8388``, equal to those of run 18, about
+80 s each on two threads. The functional round moved ``clk`` to output by 0.3 ps at the most and
+0.1 ps of the model's clock tree, and left the input hold as it was. The models are written
+from the ``func`` SDC without its driving cells, so the sessions that write them see ideal
+input edges. The worst hold paths there start at input ports: ``scan_in[3]`` into a scan
+input reads -7.8 ps, and two ``enq_data`` bits into the exchange register -1.6 ps.
+Sign-off, with the specified BUFx2 driver on every input, reads +10.7 ps. The chip's drivers
 of these inputs must therefore be no faster than a BUFx2, or the top-level hold check of the
 model's input arcs will show the miss.

@@ -564,7 +564,10 @@ why the meeting case loads 500. Release 1.1's
 mask (enable or load) fails the disabling writes to the disabled link. The mask
 from the present enable instead of its next state let one more pick through in
 W+1, and passed while the meeting write loaded 0, because the load of 0 closed
-the link by its credit. With the load of 500 it fails the meeting case.
+the link by its credit. With the load of 500 it fails the meeting case. ``make test-bench-masks`` applies each patch to a copy
+of rtl/, runs the credit run and passes only if both fail, which they did at
+commit ``57b8388``. It builds the bench twice, about ten minutes, so it is not
+part of ``make test``.
 
 The scan-mode case drives ``scan_mode`` but keeps ``scan_en`` low, so the
 netlist's chains never shift and the same case holds at gate level.

@@ -175,3 +175,38 @@ is the detailed router's count and sign-off's ``drc`` check.
      - 0
      - 7,890 cells, 31,783 core
      - ``release_1_1.rst``
+   * - 16
+     - revision B by functional ECO on the base rebuilt from the frozen RTL, and its grades'
+       rounds (``make eco``, commits ``8ecf52a`` to ``2cc258f``)
+     - GDS; sign-off without the function checks on the 820 and 900 MHz grades
+     - +89.6 and +6.3
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 7,891 cells, 31,783 core
+     - ``revb_round1.rst``
+   * - 17
+     - revision B's three grades, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+       at ``88be3c9``
+     - SIGNOFF PASS at 820 MHz; the 850 MHz grade failed ``grid`` (the fillers that its round
+       placed again had no supply connection) and the run was stopped
+     - +89.6
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 7,891 cells, 31,783 core
+     - ``release_1_2.rst``
+   * - 18
+     - revision B's three grades, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+       at ``57b8388``
+     - @RUN18@
+     - @RUN18_WNS@
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 7,891 cells, 31,783 core
+     - ``release_1_2.rst``
+
