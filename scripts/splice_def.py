@@ -231,7 +231,7 @@ for entry in patched.sections["NETS"]["entries"]:
         skip.update(entry.lines)
         insert[entry.lines[0]] = replaced[entry.name]
 vias = patched.sections.get("VIAS", {"start": -1, "end": -1, "count": 0})
-output = []
+output = [f"# the wiring of {len(touched)} touched nets spliced in by scripts/splice_def.py"]
 for number, line in enumerate(patched.lines):
     if number == vias["start"] and new_vias:
         output.append(f"VIAS {vias['count'] + new_via_count} ;")
