@@ -308,8 +308,9 @@ found two more cases in the plan of the change and one in its first layout.
      - high
      - Bit 30 of a ``LINK_CREDIT[k]`` write disables the link alone (the
        Siljan-TXS interface, section Link credit).
-     - the bench's link disable cases (Siljan-TXS verification, section
-       Runs)
+     - ``credit``, a disable in mid-traffic on each link while the other
+       links keep their rate, and ``core_reset``, a core reset with a link
+       disabled (Siljan-TXS verification)
    * - 10
      - The mask for the next pick takes ``enabled | load``. With a disable
        bit added on its own, a disabling write to a link that is already
@@ -318,7 +319,8 @@ found two more cases in the plan of the change and one in its first layout.
      - medium
      - The masks take the enable's next state, which is the load's choice
        or else the enable.
-     - the bench's case of a disabling write to a disabled link
+     - ``credit``, four disabling writes to a disabled link; release 1.1's
+       mask fails it (``tests/cases/link_mask_open.patch``)
    * - 11
      - Firmware writes the login credit again as soon as it has disabled
        the link. Grants picked before the disable are still in the output
@@ -329,7 +331,9 @@ found two more cases in the plan of the change and one in its first layout.
      - medium
      - IDLE in ``LINK_CREDIT[k]`` reads 1 once the disabled link holds no
        grant, and firmware re-enables the link or moves its groups only then.
-     - the bench's IDLE and re-enable cases
+     - ``credit``, IDLE with grants held and after they are taken, and a
+       re-enable whose counter reads the login credit less the frames
+       granted since
    * - 12
      - The functional round first tapped the enable flops' and the output
        registers' outputs with new gates at the middle of their pins, up to

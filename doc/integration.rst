@@ -300,7 +300,7 @@ Port budgets count from the mean arrival of ``clk`` at the block's port
 registers. The transmit engines' registers must therefore be clocked that
 much later than the block's ``clk`` pin, and so must the MACs' and the command
 engine's. The figures below come from ``make check-clock`` on the routed layouts of
-revision B in run 18, without derates, on parasitics extracted as sign-off extracts them
+revision B in run 19, without derates, on parasitics extracted as sign-off extracts them
 (run record Release 1.2). All three grades give the same figures: the functional round left
 every clock wire as it was, the 850 MHz round made no edit, and the 900 MHz round swapped the
 Vt of ten data-path cells. Against release 1.1 the latest register and the SRAM pins arrive
@@ -452,8 +452,8 @@ twelve SRAMs, and the ``func`` SDC must have the revision's period.
      - 1,111.1 ps
 
 The figures come from ``make views REVISION=revb``, ``revb-eco850`` and ``revb-eco900`` on
-the layouts that ``make`` builds from commit ``57b8388``, equal to those of run 18, about
-80 s each on two threads. The functional round moved ``clk`` to output by 0.3 ps at the most and
+the layouts that ``make`` builds from commit ``4775f76``, which equal run 19's, about 80 s
+each on two threads. The functional round moved ``clk`` to output by 0.3 ps at the most and
 0.1 ps of the model's clock tree, and left the input hold as it was. The models are written
 from the ``func`` SDC without its driving cells, so the sessions that write them see ideal
 input edges. The worst hold paths there start at input ports: ``scan_in[3]`` into a scan

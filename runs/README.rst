@@ -201,12 +201,33 @@ is the detailed router's count and sign-off's ``drc`` check.
    * - 18
      - revision B's three grades, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
        at ``57b8388``
-     - @RUN18@
-     - @RUN18_WNS@
+     - SIGNOFF PASS at 820 MHz; at 850 MHz the ``frozen`` check refused the grade's DEF, which
+       equalled its start byte for byte, and the run was stopped
+     - +89.6
      - 0
      - +10.7
      - 0
      - 0
      - 7,891 cells, 31,783 core
      - ``release_1_2.rst``
-
+   * - 19
+     - revision B's three grades, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+       at ``4775f76``
+     - @RUN19@
+     - @RUN19_WNS@
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 7,891 cells, 31,783 core
+     - ``release_1_2.rst``
+   * - 20
+     - release 1.2 (@REL_COMMIT@), the three grades on the layouts of run 19
+     - sign-off with the release bars
+     - @RUN19_WNS@
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 7,891 cells, 31,783 core
+     - ``release_1_2.rst``

@@ -6,14 +6,17 @@ functional round (``runs/revb_round1.rst``), with the scripts of release 1.1's g
 850 MHz round (``eco/round1.tcl``) on the router's own parasitics, the 900 MHz round
 (``eco/eco900_round1.tcl``) on parasitics that the open extractor takes from the DEF, equal
 to sign-off's. Both may only swap Vt, resize cells and add data-path buffers, and both hold
-the clock tree, every flop and the SRAMs. The figures are those of run 18 (``make signoff``
-from a clean checkout at ``57b8388``).
+the clock tree, every flop and the SRAMs. The figures are those of run 19 (``make signoff``
+from a clean checkout at ``4775f76``).
 
 850 MHz
 -------
 
 No ``clk`` path fails at 1,176.5 ps on revision B's layout, so the round made no edit. Its
-DEF equals revision B's.
+DEF equals revision B's apart from the first line, which in revision B's says that the
+wiring of its touched nets was spliced in. Sign-off's ``frozen`` check refuses to compare a
+layout with a byte-for-byte copy of itself, and run 18 ended there, before the splice wrote
+that line.
 
 .. code-block:: text
 

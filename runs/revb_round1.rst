@@ -6,8 +6,8 @@ database that ``make`` rebuilds from the frozen RTL (rtl/ with ``eco/revb.patch`
 reverse). That DEF equals release 1.1's base apart from its date line, by the hash in
 ``runs/base_def.sha256``. The round read parasitics that the open extractor takes from the
 base's DEF, which equal sign-off's own, and ``constraints/func.sdc`` with ``scan_en`` held
-low. The figures below are those of run 17 (``make signoff`` from a clean checkout), which
-rebuilt the round's DEF byte for byte as it stood in run 16.
+low. The figures below are those of run 19 (``make signoff`` from a clean checkout at
+``4775f76``).
 
 Points
 ------
