@@ -432,7 +432,7 @@ twelve SRAMs, and the ``func`` SDC must have the revision's period.
      - 337.4 and 207.3 ps
    * - worst slack in the model sessions, setup at SS
      - +97.9 ps at 1,219.5 ps (sign-off +89.6 ps)
-     - +54.9 ps at 1,176.5 ps (sign-off @E850@)
+     - +54.9 ps at 1,176.5 ps (sign-off +55.4 ps)
      - +6.3 ps at 1,111.1 ps (sign-off +6.3 ps)
    * - worst hold slack in the model sessions, FF
      - -7.8 ps (sign-off +10.7 ps)

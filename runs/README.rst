@@ -213,8 +213,8 @@ is the detailed router's count and sign-off's ``drc`` check.
    * - 19
      - revision B's three grades, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
        at ``4775f76``
-     - @RUN19@
-     - @RUN19_WNS@
+     - GDS, whole sign-off of each grade in both modes: SIGNOFF PASS for all three
+     - +89.6, +55.4 and +6.3
      - 0
      - +10.7
      - 0
@@ -224,7 +224,7 @@ is the detailed router's count and sign-off's ``drc`` check.
    * - 20
      - release 1.2 (@REL_COMMIT@), the three grades on the layouts of run 19
      - sign-off with the release bars
-     - @RUN19_WNS@
+     - +89.6, +55.4 and +6.3
      - 0
      - +10.7
      - 0
