@@ -222,7 +222,7 @@ is the detailed router's count and sign-off's ``drc`` check.
      - 7,891 cells, 31,783 core
      - ``release_1_2.rst``
    * - 20
-     - release 1.2 (@REL_COMMIT@), the three grades on the layouts of run 19
+     - release 1.2 (``7be6c2a``), the three grades on the layouts of run 19
      - sign-off with the release bars
      - +89.6, +55.4 and +6.3
      - 0

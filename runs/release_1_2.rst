@@ -160,7 +160,32 @@ rerouted. The faster grades' goals hold ``period_ns`` at 1.1765 and 1.1111 ns at
 Run 20: release
 ---------------
 
-@RUN20_TEXT@
+The three configurations were then run with ``signoff run -j 14 --release`` on the same
+clean checkout, brought to commit ``7be6c2a``, which adds only the recorded figures, records
+and notes to ``4775f76``, so the layouts are those of run 19. The runs took 21, 22 and
+21 minutes.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 298 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS siljan_txs-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 339 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS siljan_txs-revb-eco850: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 326 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       32 of 32 items passed, 0 s
+   SIGNOFF PASS siljan_txs-revb-eco900: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure lay within the record's 2%, and nothing was open: ``signoff/pending`` is
+empty. This is release 1.2, revision B in three grades.
+
+``make views REVISION=revb``, ``revb-eco850`` and ``revb-eco900`` built and checked the
+grades' hand-off views on the working tree at ``4775f76``, whose layouts equal run 19's
+(Siljan-TXS integration notes, section Hand-off views).
 
 What was not checked
 --------------------
