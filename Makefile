@@ -21,7 +21,14 @@ export CLK_PERIOD_PS := $(FLOW_CLK_PERIOD_PS)
 RESULTS := $(BUILD)/results/asap7/siljan_txs/base
 STAMPS := $(BUILD)/stamps
 CHECKS := $(BUILD)/checks
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The compact derivative builds with its own settings file and hooks, which are hashed with the
+# base's, and holds its layout to its own floorplan and utilization figures.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_EXTRA_INPUTS ?=
+FLOORPLAN_CHECK_ARGS ?=
+UTILIZATION_CHECK_ARGS ?=
+IR_SCRIPT ?= flow/ir_drop.tcl
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 
 # rtl/ holds revision B. The routed base is built from the frozen RTL, which eco/revb.patch gives
@@ -41,7 +48,7 @@ endif
 
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
 SYNTH_HASH := $(call hash,$(RTL_INPUTS) design.json tools/synth.tcl tools/tools.mk constraints/func.sdc)-$(FLOW_CLK_PERIOD_PS)
-FLOORPLAN_HASH := $(SYNTH_HASH)-$(call hash,flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl)
+FLOORPLAN_HASH := $(SYNTH_HASH)-$(call hash,flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOW_EXTRA_INPUTS))
 PLACE_HASH := $(FLOORPLAN_HASH)-$(call hash,flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl)
 CHECK_HASH := $(PLACE_HASH)-$(call hash,flow/place_checks.tcl constraints/func.sdc constraints/shift.sdc)
 CTS_HASH := $(PLACE_HASH)-$(call hash,flow/clock_trunk.tcl flow/clock_repair.tcl)
@@ -146,16 +153,16 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.hash $(RESULTS)/5_route.odb
 # static drop on the placed grid, with the SRAM powers
 ir: $(CHECKS)/place.ok
 	$(FLOW) IR_DIR=$(CURDIR)/$(BUILD)/ir PLACED_DB=$(CURDIR)/$(RESULTS)/3_6_place_repair_timing.odb \
-	  RUN_SCRIPT=$(CURDIR)/flow/ir_drop.tcl RUN_LOG_NAME_STEM=3_ir run > $(BUILD)/ir.log 2>&1 || { tail -5 $(BUILD)/ir.log; exit 1; }
+	  RUN_SCRIPT=$(CURDIR)/$(IR_SCRIPT) RUN_LOG_NAME_STEM=3_ir run > $(BUILD)/ir.log 2>&1 || { tail -5 $(BUILD)/ir.log; exit 1; }
 	cat $(BUILD)/ir/ir.txt
 
 # own checks of the targets that sign-off does not measure
 check-floorplan: $(RESULTS)/2_floorplan.odb $(CHECKS)/place.ok
 	python3 scripts/check_floorplan.py --start $(RESULTS)/2_floorplan.def \
-	  --placed $(CHECKS)/siljan_txs.placed.def --config flow/config.mk
+	  --placed $(CHECKS)/siljan_txs.placed.def --config $(FLOW_CONFIG) $(FLOORPLAN_CHECK_ARGS)
 
 check-utilization: $(CHECKS)/place.ok
-	python3 scripts/check_utilization.py $(CHECKS)/siljan_txs.placed.def
+	python3 scripts/check_utilization.py $(CHECKS)/siljan_txs.placed.def $(UTILIZATION_CHECK_ARGS)
 
 check-slvt: $(CHECKS)/place.ok
 	python3 scripts/check_slvt.py $(CHECKS)/siljan_txs.placed.def
@@ -219,9 +226,9 @@ scan-sim: check-scan-final $(SCAN)/cells.v
 
 signoff-scripts: $(FINAL)
 	status=0; \
-	python3 scripts/check_utilization.py $(FINAL_DEF) || status=1; \
+	python3 scripts/check_utilization.py $(FINAL_DEF) $(UTILIZATION_CHECK_ARGS) || status=1; \
 	python3 scripts/check_slvt.py $(FINAL_DEF) || status=1; \
-	python3 scripts/check_floorplan.py --start $(RESULTS)/2_floorplan.def --placed $(FINAL_DEF) --config flow/config.mk || status=1; \
+	python3 scripts/check_floorplan.py --start $(RESULTS)/2_floorplan.def --placed $(FINAL_DEF) --config $(FLOW_CONFIG) $(FLOORPLAN_CHECK_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-clock || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_DB=$(FINAL_DIR)/6_final.odb EQUIV_DIR=$(REVISION_BUILD)/equiv \
@@ -230,10 +237,11 @@ signoff-scripts: $(FINAL)
 	  RESET_DIR=$(REVISION_BUILD)/reset_check || status=1; \
 	exit $$status
 
-# Sign-off of revision B's three grades. The base, rebuilt from the frozen RTL, must equal release
-# 1.1's routed base; the points where revision B's synthesis differs from the frozen netlist
-# must be those that the change names; then the command runs on each grade, followed by the
-# own checks of its routed layout. Every one of them must pass.
+# Sign-off of everything that the head ships. The base, rebuilt from the frozen RTL, must equal
+# release 1.1's routed base; the points where revision B's synthesis differs from the frozen
+# netlist must be those that the change names; then the command runs on each of revision B's
+# grades, followed by the own checks of its routed layout; last, the compact derivative is built
+# and signed off at both periods. Every one of them must pass.
 # SIGNOFF_ARGS passes options to the command, such as --record after a change that moves its
 # figures, or --release.
 SIGNOFF_ARGS ?=
@@ -245,6 +253,7 @@ signoff: $(RESULTS)/6_final.gds eco
 	  $(MAKE) --no-print-directory signoff-$$revision || status=1; \
 	  $(MAKE) --no-print-directory signoff-scripts REVISION=$$revision || status=1; \
 	done; \
+	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
 # The change's points: the frozen netlist against revision B's own synthesis, register by register
@@ -307,17 +316,19 @@ image: $(RESULTS)/6_final.gds
 
 include tools/equiv.mk
 include eco/eco.mk
+include flow/compact/compact.mk
 include flow/views.mk
 
 # The test command of continuous integration: the function checks of sign-off on revision B's
 # RTL and bench, the bench at 640 and 1,024 ports, the own checks on their bad inputs and the
-# change's points, and revision B through the flow to placement with its stop checks, the
-# placed netlist's equivalence with the RTL, sign-off's early checks and the own layout checks.
+# change's points, and revision B and the compact derivative through the flow to placement with
+# their stop checks, the placed netlists' equivalence with the RTL, sign-off's early checks and
+# the own layout checks.
 SIGNOFF_CONFIG := signoff/siljan_txs-revb.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-function test-early test-flow bench-range
-test: test-function bench-range test-checks test-flow
+test: test-function bench-range test-checks test-flow compact-test-checks compact-test-flow
 
 test-flow:
 	$(MAKE) --no-print-directory BUILD=$(REVB_BUILD) RTL_SOURCE=head place equiv test-early checks

@@ -2,13 +2,12 @@
 """Holds the floorplan, pins, SRAMs, routing layers and scan flops to the Siljan-TXS targets."""
 
 import argparse
+import os
 import re
 
 from layout_data import Design, Masters
 
 ASPECT = 1.6
-START_UTILIZATION = 54.0
-CHANNEL = 10.0
 CLOCK_REACH = 10.0
 SIDES = {
     "left": ("enq_", "apb_", "pclk", "presetn", "rst_n"),
@@ -24,6 +23,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="DEF of the floorplan, before placement")
 parser.add_argument("--placed", required=True, help="DEF after placement")
 parser.add_argument("--config", required=True, help="the flow's config.mk")
+parser.add_argument("--start-utilization", type=float, default=54.0, help="starting utilization in percent")
+parser.add_argument("--channel", type=float, default=10.0, help="pin channel width in um")
 args = parser.parse_args()
 
 masters = Masters()
@@ -43,8 +44,8 @@ if abs(width / height - ASPECT) > 0.02 * ASPECT:
     fail(f"core is {width:.2f} x {height:.2f} um, aspect {width / height:.3f}, not {ASPECT}")
 used = sum(masters.area(master) for _, master, *_ in start.components if not masters.is_tap(master))
 utilization = 100.0 * used / core_area
-if abs(utilization - START_UTILIZATION) > 1.0:
-    fail(f"starting utilization {utilization:.1f}%, not {START_UTILIZATION}%")
+if abs(utilization - args.start_utilization) > 1.0:
+    fail(f"starting utilization {utilization:.1f}%, not {args.start_utilization}%")
 print(f"core {width:.2f} x {height:.2f} um, starting utilization {utilization:.1f}%")
 
 # SRAM orientation, pin channels and keep-outs
@@ -56,9 +57,9 @@ if len(srams) != 12:
 channels = []
 for name, master, box, orient in srams:
     if orient in PIN_EDGE_WEST:
-        channel = (box[0] - CHANNEL, box[1], box[0], box[3])
+        channel = (box[0] - args.channel, box[1], box[0], box[3])
     elif orient in PIN_EDGE_EAST:
-        channel = (box[2], box[1], box[2] + CHANNEL, box[3])
+        channel = (box[2], box[1], box[2] + args.channel, box[3])
     else:
         fail(f"{name} has orientation {orient}")
         continue
@@ -82,7 +83,7 @@ for index, (name, _, box, _) in enumerate(srams):
     for other, _, other_box, _ in srams[index + 1:]:
         gap_x = max(other_box[0] - box[2], box[0] - other_box[2])
         gap_y = max(other_box[1] - box[3], box[1] - other_box[3])
-        if max(gap_x, gap_y) < CHANNEL - 1e-3:
+        if max(gap_x, gap_y) < args.channel - 1e-3:
             fail(f"{name} and {other} are {max(gap_x, gap_y):.2f} um apart")
 
 # pin sides and the clock corner
@@ -106,16 +107,27 @@ for pin, layer, x, y in placed.pins:
     if not wanted:
         fail(f"pin {pin} has no side in the plan")
 
-# routing layers in the flow settings
-with open(args.config) as config:
-    text = config.read()
+
+def settings(path):
+    """The text of a settings file, with the text of each file that it includes ahead of it."""
+    with open(path) as config:
+        text = config.read()
+    for match in re.finditer(r"^include\s+(.*\S)\s*$", text, re.M):
+        # a path relative to the including file's folder, after any $(dir ...) prefix
+        relative = match.group(1).rsplit(")", 1)[-1]
+        text = settings(os.path.normpath(os.path.join(os.path.dirname(path), relative))) + text
+    return text
+
+
+# routing layers in the flow settings, the last assignment of each
+text = settings(args.config)
 layer_range = []
 for variable in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
-    match = re.search(rf"^export {variable}\s*=\s*M(\d)\s*$", text, re.M)
-    if not match:
+    matches = re.findall(rf"^export {variable}\s*=\s*(\S+)\s*$", text, re.M)
+    if not matches or not re.fullmatch(r"M\d", matches[-1]):
         fail(f"{variable} is unset or not a metal layer")
         continue
-    layer_range.append(int(match.group(1)))
+    layer_range.append(int(matches[-1][1:]))
 if len(layer_range) == 2:
     lowest, highest = (int(layer[1:]) for layer in LAYERS)
     if not lowest <= layer_range[0] <= layer_range[1] <= highest:
