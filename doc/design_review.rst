@@ -349,3 +349,89 @@ found two more cases in the plan of the change and one in its first layout.
      - the functional round's timing at 1,111.1 ps (runs/revb_round1.rst),
        and sign-off's ``electrical`` check on revision B
 
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (revision B in a 27,000 um2 outline) was
+reviewed against the requirements, the released plan, flow scripts, checks and
+run records. Five faults were kept, and the plan's section on the derivative
+carries each fix (Siljan-TXS plan, section Compact derivative).
+
+.. list-table:: review of the compact derivative
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 13
+     - The base's bump array starts 25 um from the die's corner at a 50 um
+       pitch, so a 207.8 x 129.9 um die keeps 8 VDD and 6 VSS bumps. For the
+       same 104 mW a bump carries 18.6 and 24.8 mA against 12.4 mA in the
+       base, and the last descriptor macro lies 41 um from a VSS bump. With
+       the shared sign-off part included, sign-off would judge the drop on
+       the base's 72 feed points.
+     - high
+     - The derivative's own array from its outline, three rows and eight
+       columns at the base's pitch for each rail, 12 bumps a rail. Its feed
+       points stand in its own sign-off part, which takes none of the
+       base's, and the drop was analysed on the first floorplan with both
+       arrays.
+     - Drop analysis of run 21 (both arrays) and of run 24;
+       ``make compact-ir``, whose feed point check fails on the base's
+       points; sign-off's ``ir`` on both compact configurations (run 26)
+   * - 14
+     - Rows stop 5 um from a macro's sides, so a 5 um channel holds no cells.
+       The cells then fill about 60% of the rows, and the final utilization
+       of about 66% fails the base's utilization check (65% cap) and its
+       floorplan check (54% start, within one point).
+     - medium
+     - The derivative's placement density (0.65), starting utilization
+       (63.9%) and utilization cap (70%) are derived from its outline and
+       passed to the same checks from its own settings. The base's checks
+       keep 54% and 65%.
+     - ``make compact-test-checks``, where each derived figure fails a bad
+       input; the own checks on the placed and routed layouts (runs 24, 26)
+   * - 15
+     - The channel widths (10 um in the macro placement script and the
+       floorplan check), ``CORE_UTILIZATION``, which the flow refuses beside
+       a die area, and the bump anchor are the base's, so building the
+       derivative would edit files that the base reads. The base's DEF hash
+       covers neither its drop analysis nor its feed points.
+     - medium
+     - The derivative has its own settings file, which includes the base's
+       and overrides it, its own macro placement and drop scripts and its
+       own check figures. No file that the base's build reads was changed.
+     - ``make signoff``, whose base DEF must still equal release 1.1's, and
+       revision B's three sign-off runs in the same run
+   * - 16
+     - Configurations named ``siljan_txs_compact`` must include a locked
+       limits file of that name, and the only locked outline goal was the
+       base's 31,800 um2, so the 27,000 um2 target bound nothing.
+     - medium
+     - Both compact configurations include the locked
+       ``signoff/siljan_txs_compact.limits.toml``, whose die-area goal is the
+       derivative's.
+     - Sign-off's ``lock`` and ``goals`` on both compact configurations
+       (run 26)
+   * - 17
+     - One layout signed off at both periods under an ECO's ``[frozen]``
+       table fails ``frozen``, which refuses a final layout equal to its
+       start (release 1.2, run 18).
+     - medium
+     - Where the routed layout meets both periods, it is one layout in two
+       speed bins and the 850 MHz configuration has no ``[frozen]`` table. A
+       timing round, where one is needed, writes the grade's own DEF under a
+       ``[frozen]`` table.
+     - The two compact sign-off runs (run 26)
+
+Two risks had no failing case in the plan and were measured on the first
+layouts. A descriptor macro has 267 signal pins against about 225 vertical
+tracks in a 5 um channel. The first plan's global route put all its excess
+at the descriptor channels' north mouths, and 8 um channels cleared it (the
+plan, section Pin channels, runs 21 to 25). The skew margin (17.9 ps in the
+base) was as tight as the insertion delay's (19.4 ps). The derivative reads
+57.2 ps of skew and 289.8 ps of insertion delay at SS (run 26).

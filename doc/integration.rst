@@ -461,3 +461,101 @@ input reads -7.8 ps, and two ``enq_data`` bits into the exchange register -1.6 p
 Sign-off, with the specified BUFx2 driver on every input, reads +10.7 ps. The chip's drivers
 of these inputs must therefore be no faster than a BUFx2, or the top-level hold check of the
 model's input arcs will show the miss.
+
+Compact derivative
+------------------
+
+The compact derivative is revision B in a 207.36 x 129.60 um outline, for a
+chip floorplan with 15% less room for the shaper. Its ports, registers,
+modes, clocks and timing budgets are revision B's, so everything above holds
+for it except the figures of this section. The same routed layout is signed
+off at 820 MHz and at 850 MHz. ``make views REVISION=compact`` builds its views
+at 1,219.5 ps in ``build/views/compact``. The 850 MHz bin uses the same GDS,
+LEF, netlist and SPEF, and its timing models differ only in the ``func``
+SDC's period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact derivative (run 26)
+   * - LEF size
+     - 207.36 x 129.60 um, M1 to M9 blocked over the whole outline
+   * - signal pins
+     - 503 (south 18, west 183, east 264, north 38), on the layers of the
+       Pins section
+   * - ``clk``
+     - M6, on the west edge 5 um above the south-west corner
+   * - ``rst_n``, then ``pclk``, ``presetn``, ``apb_*``, ``enq_*``
+     - west edge, y = 49.3 to 52.3 um, then 53.3 to 80.2 um
+   * - ``evt_*``, ``crd_return``
+     - north edge, x = 85.2 to 204.4 um
+   * - ``gnt_*``
+     - east edge, y = 87.0 to 126.6 um
+   * - ``scan_*``
+     - south edge, x = 73.2 to 108.5 um
+   * - ``clk`` tree in the timing models, latest, SS and FF
+     - 288.0 and 181.2 ps
+   * - ``clk`` to output at 10 fF, SS and FF
+     - 402.2 to 617.8 ps and 219.8 to 328.9 ps
+   * - worst slack in the model sessions
+     - setup +101.2 ps at SS (1,219.5 ps), hold +4.8 ps at FF
+   * - power on the workload at TT
+     - 104.3 mW at 820 MHz, static drop at most 1.95%
+   * - SLVT cells
+     - 0 of 58,523
+   * - nets in the SPEF
+     - 59,750
+
+The project's clock script reads these arrivals of ``clk`` without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - SRAM clock pins
+     - Insertion delay
+     - Skew
+   * - SS
+     - 260.7 to 289.8 ps
+     - 232.6 to 282.0 ps
+     - 289.8 ps
+     - 57.2 ps
+   * - TT
+     - 190.2 to 219.5 ps
+     - 179.1 to 212.7 ps
+     - 219.5 ps
+     - 40.4 ps
+   * - FF
+     - 149.8 to 179.6 ps
+     - 145.7 to 173.3 ps
+     - 179.6 ps
+     - 33.9 ps
+
+Sign-off's mean arrival at the port registers is 267 ps at SS, 202 ps at TT
+and 164 ps at FF, with 18 ps of port skew, about 37 ps earlier at SS than in
+revision B, so the chip's registers at the block's interfaces need that much
+less delay. In the model sessions, with ideal input edges, no hold path from
+an input reads below zero, so the BUFx2 limit on the chip's drivers that
+revision B needs does not apply to the derivative.
+
+The derivative has its own bumps. Its M9 straps are those of the grid above,
+and the bumps are 16 um wide, in rows at y = 14.8, 64.8 and 114.8 um, each
+covering two or three straps of its rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres, x
+     - Rows, y
+   * - VDD
+     - 16.18, 66.18, 116.18 and 166.18 um
+     - 14.8, 64.8 and 114.8 um
+   * - VSS
+     - 41.18, 91.18, 141.18 and 191.18 um
+     - 14.8, 64.8 and 114.8 um
+
+The figures come from run 26 (``runs/compact_layout.rst``) and from
+``make views REVISION=compact`` on its layout, whose check passed.

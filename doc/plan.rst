@@ -1034,3 +1034,196 @@ grade can only swap, size and buffer.
 Revision B's 850 and 900 MHz grades are made as release 1.1's were, by timing
 rounds on revision B's routed layout, with the same limits. The functional and
 timing rounds together may touch at most 3% of the base's standard cells.
+
+Compact derivative
+------------------
+
+The compact derivative is revision B in a smaller outline, for the next
+adapter's floorplan, which gives the shaper 15% less area. Its function,
+ports, clocks, modes, macros, constraints and targets are revision B's, and
+only the die area changes, to at most 27,000 um2. It is a new implementation
+of rtl/ as it stands, not an ECO. Synthesis, scan, floorplan, grid,
+placement, clock tree and routing run again in ``build/compact``, with the
+settings file ``flow/compact/config.mk``. That file includes the base's
+settings and overrides the outline, the macro placement hook and the
+placement density, and ``flow/compact/ir_drop.tcl`` gives the derivative its
+own bumps. Every file that the base's build reads stays as it is, so the base
+still rebuilds to release 1.1's DEF. One routed layout is signed off at 820
+MHz as ``siljan_txs_compact`` and at 850 MHz as ``siljan_txs_compact-850``.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+Rows stop 5 um from a macro's sides and 2 um above and below it, so a channel
+of 10 um or less holds no cells, and we count the cell density over the rows.
+The base's channels are 10 um wide along 672 um of pin edge and hold almost
+nothing but wires.
+
+.. list-table:: area of the routed layouts
+   :header-rows: 1
+
+   * - Part
+     - Base (run 19)
+     - Compact (run 26)
+   * - Core
+     - 225.50 x 140.94 um, 31,783 um2
+     - 207.36 x 129.60 um, 26,874 um2
+   * - Macros
+     - 9,831 um2, 31%
+     - 9,831 um2, 37%
+   * - Pin channels
+     - 10 um on every edge, 6,720 um2
+     - 5 um on the lane tiles and 8 um on the descriptor row, 4,368 um2
+   * - Rows
+     - 15,092 um2
+     - 12,093 um2
+   * - Standard cells and taps
+     - 7,950 um2, 53% of the rows
+     - 8,005 um2, 66% of the rows
+   * - Utilization, cells and macros over the core
+     - 55.9%
+     - 66.4%
+
+Outline
+~~~~~~~
+
+A 1.6:1 rectangle of 27,000 um2 is 207.85 x 129.90 um. We round it down to
+whole rows and sites, 480 rows of 0.27 um and 3,840 sites of 0.054 um, which
+gives a die of 207.36 x 129.60 um (26,874 um2, 15.5% below the base). The die
+is the core, as in the base. The flow takes the outline as a die area, so the
+starting utilization follows from it: 7,326 um2 of scan-inserted cells and
+9,831 um2 of macros make 63.8% of the core. The floorplan check holds the
+derivative to 63.9% within one point, and the base keeps its 54%.
+
+Global placement finds 7,720 um2 of cells for 12,043 um2 of free rows, a
+density of at least 0.641, against 0.515 in the base. The placement density
+is 0.65, the lowest setting above that, because a lower target spreads the
+cells over the whole row area and keeps the hot spots at the descriptor row's
+pin channels down. The base's 0.60 would leave the placer no solution. The
+utilization check caps the routed layout at 70%, where the cells fill about
+three quarters of the rows, (0.70 x 26,874 - 9,831) / 12,093 = 74%. The base
+keeps its 65% cap.
+
+Pin channels
+~~~~~~~~~~~~
+
+A macro's pins lie on M4 along one vertical edge, and the macro blocks M1 to
+M4, so a pin can only leave along its channel or climb to M5 to M7. A pin
+edge that faces the logic across its channel sends its wires straight across.
+Where the channel lies between two macros, the wires must run along it to an
+open end. The token and list channels of a lane tile are 42 um long and open
+at both ends, and the list macro's pins face the logic. The channels of
+descriptor banks 1 to 3 are 84 um long, closed by the die's south edge, and
+each carries a bank's 267 signal pins out at its north end.
+
+The first plan had 5 um channels everywhere (run 21). Global routing left 70
+tracks over the router's adjusted capacity on 63 gcell edges, all within x =
+140 to 155 um and y = 70 to 105 um, at the north mouths of the descriptor
+channels and in the band above banks 0 and 1. The lane tiles' channels had
+none. A lower placement density alone left 48 tracks (run 22). With 8 um
+descriptor channels, 2 tracks on 2 edges were left and detailed routing
+ended with no violation (run 24). Lifting the descriptor row 8.64 um off the
+south edge opens its channels at both ends and left 3 tracks with 5 um
+channels (run 23), but 91 with 6.5 um channels (run 25), with the new hot spot
+in the band under the row, so we did not rely on it. The lane tiles keep 5 um
+and the descriptor row takes 8 um, which ``flow/compact/macro_place.tcl``
+sets for each macro kind.
+
+Macro arrangement and pin bands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is the base's with narrower channels. A lane tile is 16.72 +
+5 + 8.36 + 5 = 35.08 um wide, and two tiles take 70.16 um. The tiles stand
+4.32 um off the north and south edges, as in the base, so that the first clock
+trunk buffer and the macros' clock buffers land beside their pins. The
+descriptor row is 4 x (16.72 + 8) = 98.88 um wide and sits flush with the east
+and south edges.
+
+.. list-table:: spaces between the macros
+   :header-rows: 1
+
+   * - Space
+     - Base
+     - Compact
+   * - Between the south-west tiles and the descriptor row (scheduler)
+     - 28.4 um
+     - 38.3 um
+   * - Between the north-west and south-west tiles (enqueue, APB)
+     - 48.3 um
+     - 36.9 um
+   * - Above the descriptor row (grant pipeline)
+     - 56.9 um
+     - 45.6 um
+
+The pin script is the base's and finds its bands from the macros. The west
+band between the tiles takes the 181 enqueue and APB pins on 26.9 um, the
+east edge above the row takes the 264 grant pins on 39.6 um, both about three
+M4 tracks a pin, and the north edge takes the 38 event and credit pins on
+119.2 um east of the tiles. The 18 scan pins use 35.3 um of the south edge
+between the tiles and the row.
+
+Clock
+~~~~~
+
+The clock scripts are the base's. The trunk runs from the south-west pin to
+the scheduler's centroid, which lies at (79.1, 59.5) um against (90.3, 67.5)
+um in the base, and the tree serves the same 8,896 flops and 12 macros in
+less area. On the routed layout
+the project's clock script reads an insertion delay of 289.8, 219.5 and
+179.6 ps and a skew of 57.2, 40.4 and 33.9 ps at SS, TT and FF (run 26),
+against 330.6 ps and 62.1 ps at SS in release 1.2. The macros' clock pins
+still arrive 28 ps before the earliest register at SS.
+
+Grid, bumps and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The grid script is the base's. Its pitches start from the core's corner and
+need no change in a smaller core.
+
+The base's bumps start 25 um from the die's corner at a 50 um pitch for each
+rail. In the compact die that array loses the top row and a VSS column,
+leaving 8 VDD and 6 VSS bumps. At the base's 104 mW (149 mA at 0.7 V) a bump
+would then carry 18.6 and 24.8 mA, against 12.4 mA in the base. The
+derivative's bumps keep the 50 um pitch for each rail with the VSS columns
+halfway between the VDD columns, in as many rows and columns as stand at
+least 14 um from the edges, centred on the die. That gives three rows at y =
+14.8, 64.8 and 114.8 um and eight columns from x = 16.18 um, 12 bumps a rail,
+so no bump carries more than in the base. With a first row 15 um from the
+edge the 129.6 um die would keep only two rows at this pitch. The feed points
+are the M9 straps under the bumps, 33 for VDD and 30 for VSS, and they stand
+in the derivative's own sign-off part. ``make compact-ir`` holds them to
+those that the drop analysis writes.
+
+.. list-table:: static drop at the typical corner on the placed grid
+   :header-rows: 1
+
+   * - Placement and bumps
+     - VDD
+     - VSS
+     - Descriptor row, VDD and VSS
+   * - First plan (run 21), the base's array
+     - 1.76%
+     - 1.73%
+     - 1.25%, 1.35%
+   * - First plan (run 21), the derivative's array
+     - 1.79%
+     - 1.72%
+     - 1.01%, 0.88%
+   * - Final plan (run 24), the derivative's array
+     - 2.20%
+     - 2.21%
+     - 1.09%, 1.06%
+
+The worst drop lies in the cell rows, not at the macros, so the array changes
+it little, but it takes the descriptor row well below 2.5% and the current
+of each bump back to the base's. Sign-off's drop on the routed layout is in
+the derivative's record.
+
+Speed bins
+~~~~~~~~~~
+
+The flow repairs at 1,176.5 ps, as the base's did. The routed layout meets
+both periods, with +96.4 ps of setup slack at 1,219.5 ps and +67.1 ps at
+1,176.5 ps at SS (run 26), so it is signed off at both as one layout in two
+speed bins. That is not an ECO, and the 850 MHz configuration
+has no ``[frozen]`` table.

@@ -7,7 +7,10 @@ flow goes through the clock tree, global and detailed routing, fill and the GDS 
 figures are sign-off's, from its own extraction. The flow repairs at 1176.5 ps (850 MHz). WNS
 and TNS are read with the sign-off constraints at 1219.5 ps over all path groups of ``func``
 at SS, hold at FF, and for a revision at its own period. Overflow is the global router's, against the full track capacity, and DRC
-is the detailed router's count and sign-off's ``drc`` check.
+is the detailed router's count and sign-off's ``drc`` check. Runs 21 to 25 are the compact
+derivative's floorplan trials. Their placed figures are the placement checks' at 1,176.5 ps,
+and the bracket after their overflow gives the edges that the global router left over its
+adjusted capacity.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +234,64 @@ is the detailed router's count and sign-off's ``drc`` check.
      - 0
      - 7,891 cells, 31,783 core
      - ``release_1_2.rst``
+   * - 21
+     - compact derivative, rtl/ (revision B), 50,111 cells; first plan, 5 um channels,
+       placement density 0.70
+     - global route, drop analysis with both bump arrays
+     - +56.9 placed, at 1,176.5 ps
+     - 0
+     - +14.5 placed
+     - 0 (70 tracks on 63 edges over the adjusted capacity)
+     - not run
+     - 7,680 cells, 26,874 core
+     - ``compact_floorplan.rst``
+   * - 22
+     - as run 21, placement density 0.65
+     - global route
+     - +55.3 placed, at 1,176.5 ps
+     - 0
+     - +10.8 placed
+     - 0 (48 tracks on 45 edges)
+     - not run
+     - 7,684 cells, 26,874 core
+     - ``compact_floorplan.rst``
+   * - 23
+     - as run 22, descriptor row 8.64 um off the south edge
+     - global route
+     - +55.2 placed, at 1,176.5 ps
+     - 0
+     - +11.0 placed
+     - 0 (3 tracks on 3 edges)
+     - not run
+     - 7,728 cells, 26,874 core
+     - ``compact_floorplan.rst``
+   * - 24
+     - as run 22, 8 um descriptor channels
+     - GDS, sign-off's ``slack`` and ``electrical`` checks
+     - +96.4
+     - 0
+     - +12.7
+     - 0 (2 tracks on 2 edges)
+     - 0 (router only)
+     - 7,720 cells, 26,874 core
+     - ``compact_floorplan.rst``
+   * - 25
+     - as run 23, 6.5 um descriptor channels
+     - global route
+     - +60.9 placed, at 1,176.5 ps
+     - 0
+     - +10.4 placed
+     - 0 (91 tracks on 90 edges)
+     - not run
+     - 7,734 cells, 26,874 core
+     - ``compact_floorplan.rst``
+   * - 26
+     - compact derivative at ``3ac28f5``, run 24's settings (``make compact-layout``)
+     - GDS, whole sign-off at 820 and 850 MHz, both modes
+     - +96.4, and +67.1 at 1,176.5 ps
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 7,954 cells, 26,874 core
+     - ``compact_layout.rst``
