@@ -30,7 +30,7 @@ logic by name, and most of the others join cells that repair added without a
 hierarchical name.
 Banks 1 to 3 have their pin edges in 84 um channels that the die's south edge
 closes, so all 267 signal pins of each bank leave at the north end and turn
-there. The lane tiles' channels are half as long, open at both ends, and had
+there. No edge over capacity lay in the pin bands or at the scheduler. The lane tiles' channels are half as long, open at both ends, and had
 no such edge. The picture shows the first placement (cells grey, macros
 green), drawn by ``scripts/layout_image.tcl`` from this run's clock tree
 database.
@@ -114,7 +114,9 @@ spot only a little. A lifted row opens the channels at both ends, but the
 band under it then carries the escape, and with 6.5 um channels it became
 the new hot spot, so that change was not robust. Wider descriptor channels
 gave the turning wires room at the mouth and kept the lane tiles as they
-were. Run 24 went on through detailed routing with no violation, and
+were. Run 24's worst placed setup path at SS runs in lane 1's token pipeline (``c_kind`` to
+``w_word``, +65.8 ps), and its worst hold path at FF into descriptor bank 0's write data
+(+11.0 ps). Run 24 went on through detailed routing with no violation, and
 sign-off's ``slack`` and ``electrical`` checks passed on it (setup +96.4 ps
 at 1,219.5 ps, hold +12.7 ps). The derivative takes run 24's settings:
 8 um descriptor channels, 5 um lane channels, density 0.65.
