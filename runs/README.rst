@@ -295,3 +295,24 @@ adjusted capacity.
      - 0
      - 7,954 cells, 26,874 core
      - ``compact_layout.rst``
+   * - 27
+     - revision B's three grades and the compact derivative, ``make signoff`` from a clean
+       checkout at ``3ac28f5``, ``SIGNOFF_ARGS=--record``
+     - GDS, whole sign-off of five configurations, both modes
+     - +89.6, +55.4, +6.3; compact +96.4 and +67.1
+     - 0
+     - +10.7; compact +12.7
+     - 0
+     - 0
+     - 7,891 cells, 31,783 core; compact 7,954 cells, 26,874 core
+     - ``release_1_3.rst``
+   * - 28
+     - release 1.3 (``1137b75``), the five configurations on the layouts of run 27
+     - sign-off with the release bars
+     - as run 27
+     - 0
+     - as run 27
+     - 0
+     - 0
+     - as run 27
+     - ``release_1_3.rst``
