@@ -19,13 +19,28 @@ LAYERS = ("M1", "M7")
 PIN_EDGE_WEST = ("N", "FS")
 PIN_EDGE_EAST = ("FN", "S")
 
+
+def master_channel(text):
+    master, _, width = text.partition("=")
+    try:
+        value = float(width)
+    except ValueError:
+        value = 0.0
+    if not master or value <= 0.0:
+        raise argparse.ArgumentTypeError(f"{text} is not MASTER=WIDTH with a width in um")
+    return master, value
+
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="DEF of the floorplan, before placement")
 parser.add_argument("--placed", required=True, help="DEF after placement")
 parser.add_argument("--config", required=True, help="the flow's config.mk")
 parser.add_argument("--start-utilization", type=float, default=54.0, help="starting utilization in percent")
 parser.add_argument("--channel", type=float, default=10.0, help="pin channel width in um")
+parser.add_argument("--channel-master", type=master_channel, action="append", default=[], metavar="MASTER=UM",
+                    help="pin channel width in um of the SRAMs of one master, in place of --channel")
 args = parser.parse_args()
+channel_widths = dict(args.channel_master)
 
 masters = Masters()
 failures = []
@@ -54,12 +69,22 @@ core = placed.core_box(masters)
 srams = list(placed.sram_boxes(masters))
 if len(srams) != 12:
     fail(f"{len(srams)} SRAMs, not 12")
+for master in channel_widths:
+    if not any(other == master for _, other, _, _ in srams):
+        fail(f"no SRAM of master {master} in the placed design")
+
+
+def channel_width(master):
+    return channel_widths.get(master, args.channel)
+
+
 channels = []
 for name, master, box, orient in srams:
+    width = channel_width(master)
     if orient in PIN_EDGE_WEST:
-        channel = (box[0] - args.channel, box[1], box[0], box[3])
+        channel = (box[0] - width, box[1], box[0], box[3])
     elif orient in PIN_EDGE_EAST:
-        channel = (box[2], box[1], box[2] + args.channel, box[3])
+        channel = (box[2], box[1], box[2] + width, box[3])
     else:
         fail(f"{name} has orientation {orient}")
         continue
@@ -79,11 +104,12 @@ for name, channel in channels:
     for other, other_channel in channels:
         if other < name and overlap(channel, other_channel):
             fail(f"{name} and {other} share a pin channel")
-for index, (name, _, box, _) in enumerate(srams):
-    for other, _, other_box, _ in srams[index + 1:]:
+# two SRAMs of different channel widths stand at least the wider apart
+for index, (name, master, box, _) in enumerate(srams):
+    for other, other_master, other_box, _ in srams[index + 1:]:
         gap_x = max(other_box[0] - box[2], box[0] - other_box[2])
         gap_y = max(other_box[1] - box[3], box[1] - other_box[3])
-        if max(gap_x, gap_y) < args.channel - 1e-3:
+        if max(gap_x, gap_y) < max(channel_width(master), channel_width(other_master)) - 1e-3:
             fail(f"{name} and {other} are {max(gap_x, gap_y):.2f} um apart")
 
 # pin sides and the clock corner
@@ -139,6 +165,9 @@ scan = sum(1 for _, master, *_ in placed.components if master.startswith("SDF"))
 if plain:
     fail(f"{len(plain)} registers without scan, such as {plain[0]}")
 print(f"{len(srams)} SRAMs, {len(placed.pins)} pins, {scan} scan flops")
+if channel_widths:
+    kinds = ", ".join(f"{width:g} um for {master}" for master, width in sorted(channel_widths.items()))
+    print(f"pin channels {args.channel:g} um, {kinds}")
 
 for text in failures:
     print(f"FAIL: {text}")

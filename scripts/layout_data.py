@@ -7,27 +7,37 @@ import re
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 
+def lef_words(path):
+    """The words of each line of a LEF file that has any."""
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if words:
+                yield words
+
+
+def lef_files():
+    """The kit's LEF files, each as the words of its lines."""
+    return [lef_words(path) for path in sorted(glob.glob(os.path.join(PLATFORM, "lef", "*.lef")))]
+
+
 class Masters:
     """Size and class of every cell and SRAM of the kit, from its LEF files."""
 
     def __init__(self):
         self.size = {}
         self.kind = {}
-        for path in glob.glob(os.path.join(PLATFORM, "lef", "*.lef")):
+        for lef in lef_files():
             name = None
-            with open(path) as lef:
-                for line in lef:
-                    words = line.split()
-                    if not words:
-                        continue
-                    if words[0] == "MACRO":
-                        name = words[1]
-                    elif name and words[0] == "CLASS":
-                        self.kind[name] = " ".join(words[1:]).rstrip(" ;")
-                    elif name and words[0] == "SIZE":
-                        self.size[name] = (float(words[1]), float(words[3]))
-                    elif words[0] == "END" and len(words) > 1 and words[1] == name:
-                        name = None
+            for words in lef:
+                if words[0] == "MACRO":
+                    name = words[1]
+                elif name and words[0] == "CLASS":
+                    self.kind[name] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[0] == "SIZE":
+                    self.size[name] = (float(words[1]), float(words[3]))
+                elif words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
 
     def area(self, master):
         if master not in self.size:
@@ -122,3 +132,33 @@ class Design:
             if orient in ("E", "W", "FE", "FW"):
                 width, height = height, width
             yield name, master, (x, y, x + width, y + height), orient
+
+
+class PinDirections:
+    """Direction (INPUT, OUTPUT, INOUT) of every pin of the kit's cells and SRAMs, from the same LEF files."""
+
+    def __init__(self):
+        self.direction = {}
+        for lef in lef_files():
+            macro = pin = None
+            for words in lef:
+                if words[0] == "MACRO":
+                    macro, pin = words[1], None
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                elif pin and words[0] == "DIRECTION":
+                    self.direction[macro, pin] = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if words[1] == pin:
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+
+    def of(self, master, pin):
+        direction = self.direction.get((master, pin.replace("\\", "")))
+        if direction is None:
+            raise SystemExit(f"FAIL: no LEF direction for pin {pin} of {master}")
+        return direction
+
+    def has_pin(self, master, pin):
+        return (master, pin) in self.direction
