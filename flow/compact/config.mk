@@ -16,3 +16,20 @@ export MACRO_PLACEMENT_TCL = $(COMPACT_DIR)macro_place.tcl
 
 # placement
 export PLACE_DENSITY = 0.65
+
+# Clock tree and repair (doc/plan.rst, Hold recovery): the SRAMs' clock aim, the scan chains
+# stitched again along the tree's leaves, then setup repair, hold repair in two passes with
+# margins by end kind, and setup repair again. The margin holds at register and scan ends and
+# follows the measured difference between global routing's parasitics and sign-off's extraction;
+# the SRAM inputs and the paths from input ports keep the base's 15 ps.
+export POST_CTS_TCL = $(COMPACT_DIR)clock_repair.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_DIR)route_repair.tcl
+export HOLD_SLACK_MARGIN = 11
+export COMPACT_HOLD_EXTRA = 4
+# The delay cells repair alone up to 20 ps below the final margin, so that only large deficits
+# take them, then the smallest buffer alone up to the final margin.
+export COMPACT_DELAY_MARGIN = -9
+export COMPACT_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export COMPACT_HOLD_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
+# An SRAM aim earlier than the base's took more hold cells in its trials, so it stays the base's.
+export COMPACT_SRAM_AIM_PS = 0
