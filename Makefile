@@ -328,7 +328,17 @@ SIGNOFF_CONFIG := signoff/siljan_txs-revb.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-function test-early test-flow bench-range
-test: test-function bench-range test-checks test-flow compact-test-checks compact-test-flow
+# The two flows run side by side on 14 of the machine's 15 cores, each on a fixed thread count.
+# The compact derivative gets 8 because its synthesis, which takes 8 threads in any case, still
+# has to run, while revision B's netlist is already built by test-checks. Each flow's lines are
+# marked with its name, and the rule fails if either flow fails.
+test: test-function bench-range test-checks compact-test-checks
+	( $(MAKE) --no-print-directory test-flow NUM_CORES=6 2>&1 | sed -u 's/^/revb: /' ) & revb=$$!; \
+	( $(MAKE) --no-print-directory compact-test-flow NUM_CORES=8 2>&1 | sed -u 's/^/compact: /' ) & compact=$$!; \
+	status=0; \
+	wait $$revb || { echo "FAIL: revision B's flow to placement"; status=1; }; \
+	wait $$compact || { echo "FAIL: the compact derivative's flow to placement"; status=1; }; \
+	exit $$status
 
 test-flow:
 	$(MAKE) --no-print-directory BUILD=$(REVB_BUILD) RTL_SOURCE=head place equiv test-early checks
@@ -336,8 +346,10 @@ test-flow:
 test-function:
 	signoff run -j $(NUM_CORES) --only $(FUNCTION_CHECKS) --out build/signoff/test_function $(SIGNOFF_CONFIG)
 
+# EARLY_OUT keeps the compact derivative's run apart from revision B's.
+test-early: EARLY_OUT ?= build/signoff/test_early
 test-early: $(CHECKS)/place.ok
-	signoff run -j $(NUM_CORES) --early $(CHECKS)/siljan_txs.placed.def --out build/signoff/test_early $(SIGNOFF_CONFIG)
+	signoff run -j $(NUM_CORES) --early $(CHECKS)/siljan_txs.placed.def --out $(EARLY_OUT) $(SIGNOFF_CONFIG)
 
 clean:
 	rm -rf $(BUILD)
