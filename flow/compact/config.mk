@@ -21,11 +21,15 @@ export PLACE_DENSITY = 0.65
 # stitched again along the tree's leaves, then setup repair, hold repair in two passes with
 # margins by end kind, and setup repair again. The margin holds at register and scan ends and
 # follows the measured difference between global routing's parasitics and sign-off's extraction;
-# the SRAM inputs and the paths from input ports keep the base's 15 ps.
+# the SRAM inputs keep the base's 15 ps. The paths from input ports take 22 ps, since the
+# timing models are written with ideal input edges: with 15 ps there, one port path read 8.4 ps
+# in sign-off behind the constraints' BUFx2 driver and -8.8 ps in the FF model's session, its
+# input buffer (an HB1xp67 from placement's repair) 17 ps faster on the ideal edge.
 export POST_CTS_TCL = $(COMPACT_DIR)clock_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMPACT_DIR)route_repair.tcl
 export HOLD_SLACK_MARGIN = 11
-export COMPACT_HOLD_EXTRA = 4
+export COMPACT_MACRO_HOLD_EXTRA = 4
+export COMPACT_PORT_HOLD_EXTRA = 11
 # The delay cells repair alone up to 20 ps below the final margin, so that only large deficits
 # take them, then the smallest buffer alone up to the final margin.
 export COMPACT_DELAY_MARGIN = -9

@@ -8,9 +8,10 @@
 # SRAM inputs reach; then the smallest buffer alone repairs every end up to its final margin.
 #
 # Margins by end kind (doc/plan.rst, Hold recovery): HOLD_SLACK_MARGIN holds at register and scan
-# ends, and COMPACT_HOLD_EXTRA more at the SRAMs' inputs and on the paths from input ports, as an
-# added hold uncertainty on the SRAMs' clock pins and a minimum input delay lowered by as much.
-# Both are taken back after the repair, so the stage's constraints stay the sign-off ones.
+# ends, COMPACT_MACRO_HOLD_EXTRA more at the SRAMs' inputs, as an added hold uncertainty on their
+# clock pins, and COMPACT_PORT_HOLD_EXTRA more on the paths from input ports, as a minimum input
+# delay lowered by as much. Both are taken back after the repair, so the stage's constraints stay
+# the sign-off ones.
 
 if {[info commands ::flow_repair_timing_helper] eq ""} {
   rename ::repair_timing_helper ::flow_repair_timing_helper
@@ -64,18 +65,18 @@ proc compact_read_constraints {} {
   set ::compact_min_inputs $lines
 }
 
-# the extra margin on SRAM inputs and port paths, on (extra > 0) or taken back (extra 0)
-proc compact_hold_extra {extra} {
+# the extra margins on SRAM inputs and port paths, on, or taken back with both at 0
+proc compact_hold_extra {macro_extra port_extra} {
   foreach pin [compact_macro_clock_pins] {
-    if {$extra > 0} {
-      set_clock_uncertainty -hold [expr {$::compact_hold_uncertainty + $extra}] $pin
+    if {$macro_extra > 0} {
+      set_clock_uncertainty -hold [expr {$::compact_hold_uncertainty + $macro_extra}] $pin
     } else {
       unset_clock_uncertainty -hold $pin
     }
   }
   foreach line $::compact_min_inputs {
     regexp {^set_input_delay (-?[0-9.]+) (.*)$} $line -> value rest
-    eval "set_input_delay [expr {$value - $extra}] $rest"
+    eval "set_input_delay [expr {$value - $port_extra}] $rest"
   }
 }
 
@@ -92,7 +93,7 @@ proc compact_hold_repair {} {
   set hold_buffers [compact_lib_cells $::env(COMPACT_HOLD_BUFFERS)]
   set all_buffers [compact_lib_cells {BUF* HB*}]
   compact_read_constraints
-  compact_hold_extra $::env(COMPACT_HOLD_EXTRA)
+  compact_hold_extra $::env(COMPACT_MACRO_HOLD_EXTRA) $::env(COMPACT_PORT_HOLD_EXTRA)
 
   set_dont_use $all_buffers
   unset_dont_use $delay_cells
@@ -106,7 +107,7 @@ proc compact_hold_repair {} {
 
   unset_dont_use $all_buffers
   set_dont_use $::env(DONT_USE_CELLS)
-  compact_hold_extra 0
+  compact_hold_extra 0 0
   report_worst_slack -min
 }
 
