@@ -195,6 +195,23 @@ for kind in KINDS:
     print(f"  {kind:14} {by_kind[kind]:6} {endpoints[kind]:10}")
 print(f"  {forked} cells reach end pins of more than one kind")
 
+# Cells other than scan flops and hold cells that drive a scan input's net, by the name's prefix
+# (repair names the cells it adds, such as rebuffer or split; a name that starts with an
+# underscore is synthesis's), so that setup repair's cells on the chains can be compared.
+si_drivers = Counter()
+for net, pins_of_net in loads.items():
+    if not any(inst != "PIN" and master_of[inst].startswith("SDFH") and pin == "SI" for inst, pin in pins_of_net):
+        continue
+    source = driver.get(net)
+    if source is None or source == "PIN":
+        continue
+    if source in hold_set or master_of[source].startswith("SDFH"):
+        continue
+    prefix = re.match(r"[A-Za-z]*", source).group(0) or "synthesis"
+    si_drivers[prefix] += 1
+print("other drivers of scan input nets: "
+      + (", ".join(f"{prefix} {count}" for prefix, count in sorted(si_drivers.items())) or "none"))
+
 # power from sign-off's per-instance table
 power = []
 for path in args.power:
@@ -228,7 +245,8 @@ for path in args.power:
 
 figures = {"def": args.def_file, "count": len(hold), "by_master": dict(sorted(by_master.items())),
            "area_um2": round(area, 4), "kind_order": list(KINDS), "by_kind": dict(by_kind),
-           "endpoints_by_kind": dict(endpoints), "several_kinds": forked, "power": power}
+           "endpoints_by_kind": dict(endpoints), "several_kinds": forked,
+           "si_drivers": dict(sorted(si_drivers.items())), "power": power}
 if args.json:
     with open(args.json, "w") as file:
         json.dump(figures, file, indent=2)
