@@ -435,3 +435,89 @@ at the descriptor channels' north mouths, and 8 um channels cleared it (the
 plan, section Pin channels, runs 21 to 25). The skew margin (17.9 ps in the
 base) was as tight as the insertion delay's (19.4 ps). The derivative reads
 57.2 ps of skew and 289.8 ps of insertion delay at SS (run 26).
+
+Hold recovery
+-------------
+
+The plan of the hold recovery in the compact derivative (Siljan-TXS plan,
+section Hold recovery) was reviewed against release 1.3's layout and its
+flow. Four findings were kept, and the trials found a fifth; the plan's
+section carries each fix.
+
+.. list-table:: review of the hold recovery
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 18
+     - Delay cells. Hold repair was expected to take one cell for a whole
+       run, the one with the most delay per area at the fast corner; with
+       the delay cells allowed that is HB4xp67 (35 ps at FF, 69 ps at SS,
+       0.102 um2), so every scan hop that needs a few picoseconds would get
+       one, the count falling about 25% while the area rises about 5%, and
+       paths into the SRAMs losing 69 ps of setup at SS.
+     - medium
+     - Two repair passes with different cells allowed: the delay cells
+       alone up to 20 ps below the final margin, then BUFx2 alone up to
+       the final margin. The trials read which cell each pass took: the
+       tool chose HB1xp67 to HB4xp67 for each end, not one for the run.
+     - Trials 1, 2 and 3 and the final layout (runs 30 and 33,
+       ``runs/compact_hold.rst``), which give the cells by master
+   * - 19
+     - Scan order. SDFH has only QN, so every SI wire loads the flop's
+       functional net, and a 50 um hop adds about 45 ps at SS to every path
+       that the flop launches, against +67.1 ps of setup at 1,176.5 ps. A
+       chain sorted by clock arrival jumps tens of um between leaves.
+     - high
+     - After the tree is built and before its hold repair, each chain is
+       stitched again: its flops, clock, length, ports and synchronizer
+       pairs kept, its leaf groups ordered by gap and by the sign of the
+       skew between them, the flops of a group by location, the SI wire
+       charged against the launching flop's setup slack, hops capped near
+       20 um.
+     - Trial 10 and the final layout (runs 30 and 33): hops over 20 um 284
+       to 93, SI wire 31.2 to 26.9 mm, hold cells at scan ends 1,381 to 73;
+       setup at SS and the eight chains' flush on the final layout
+   * - 20
+     - Margins. Margins set from the difference between a repair's
+       parasitics and sign-off's extraction aim sign-off's hold at about 0.
+       The timing models' input hold at FF (+4.8 ps in release 1.3) would go
+       negative, the chip's flat timing reads hold inside a block 4 to 6 ps
+       worse than the block alone, and the SRAMs' 50 ps hold comes from a
+       typical-only view.
+     - medium
+     - The 15 ps margin stays at the SRAM inputs; the paths from input
+       ports take 22 ps, since with 15 ps one of them read -8.8 ps in the
+       FF model's session, whose input edges are ideal. At register and
+       scan ends the margin follows the measured correlation and leaves
+       sign-off's worst hold at FF at least +6 ps: 11 ps, since a 9 ps
+       margin gave +5.7 ps.
+     - Trials 5 and 11 (run 31), each signed off for ``slack``; the views
+       of run 32 and of trials 12 and 13; the final layout's sign-off and
+       views (run 33)
+   * - 21
+     - Baseline. No committed script counted the hold cells, no area of
+       them existed, and the workload's power (the SRAMs take 92.3 mW of
+       104.26 in sign-off's figures) cannot show a saving of tenths of a
+       milliwatt.
+     - medium
+     - ``scripts/hold_cells.py`` counts them, sums their area and power and
+       splits them by the end of their chains, and must reproduce the
+       baseline before anything is judged. Power no higher at either period
+       is a guard only.
+     - Run 29 (3,516 cells, 2,593 BUFx2 and 923 BUFx4, 283.2 um2);
+       ``make compact-test-checks`` with the script's bad inputs
+   * - 22
+     - Padding in hand. The place-and-route tool's hold repair also pads
+       ends that already meet the margin: in trial 2 its repair after
+       global routing added 1,685 cells, 920 of them after every end met
+       the margin. No margin or pass of the plan reaches those cells.
+     - high
+     - The tool's option that leaves such ends as they are, given in the
+       tool's settings (tools/repair.mk).
+     - Trials 1 and 3 (run 30): 3,407 to 1,728 hold cells at the same
+       margins

@@ -478,7 +478,7 @@ SDC's period.
    :header-rows: 1
 
    * - Figure
-     - Compact derivative (run 26)
+     - Compact derivative (run 33)
    * - LEF size
      - 207.36 x 129.60 um, M1 to M9 blocked over the whole outline
    * - signal pins
@@ -495,17 +495,19 @@ SDC's period.
    * - ``scan_*``
      - south edge, x = 73.2 to 108.5 um
    * - ``clk`` tree in the timing models, latest, SS and FF
-     - 288.0 and 181.2 ps
+     - 288.6 and 181.0 ps
    * - ``clk`` to output at 10 fF, SS and FF
-     - 402.2 to 617.8 ps and 219.8 to 328.9 ps
+     - 402.0 to 626.5 ps and 219.8 to 328.9 ps
    * - worst slack in the model sessions
-     - setup +101.2 ps at SS (1,219.5 ps), hold +4.8 ps at FF
+     - setup +86.8 ps at SS (1,219.5 ps); hold +9.2 ps at FF, +24.9 ps on the
+       paths from inputs, and +28.2 ps at SS
    * - power on the workload at TT
-     - 104.3 mW at 820 MHz, static drop at most 1.95%
+     - 104.2 mW at 820 MHz and 105.6 mW at 850 MHz, static drop at most 1.94%
+       and 1.97%
    * - SLVT cells
-     - 0 of 58,523
+     - 0 of 55,846
    * - nets in the SPEF
-     - 59,750
+     - 57,073
 
 The project's clock script reads these arrivals of ``clk`` without derates:
 
@@ -518,27 +520,31 @@ The project's clock script reads these arrivals of ``clk`` without derates:
      - Insertion delay
      - Skew
    * - SS
-     - 260.7 to 289.8 ps
-     - 232.6 to 282.0 ps
-     - 289.8 ps
-     - 57.2 ps
+     - 260.8 to 289.4 ps
+     - 233.1 to 282.1 ps
+     - 289.4 ps
+     - 56.3 ps
    * - TT
-     - 190.2 to 219.5 ps
-     - 179.1 to 212.7 ps
-     - 219.5 ps
-     - 40.4 ps
+     - 190.4 to 219.1 ps
+     - 179.6 to 212.8 ps
+     - 219.1 ps
+     - 39.5 ps
    * - FF
-     - 149.8 to 179.6 ps
-     - 145.7 to 173.3 ps
-     - 179.6 ps
-     - 33.9 ps
+     - 150.0 to 179.3 ps
+     - 146.0 to 173.4 ps
+     - 179.3 ps
+     - 33.3 ps
 
 Sign-off's mean arrival at the port registers is 267 ps at SS, 202 ps at TT
 and 164 ps at FF, with 18 ps of port skew, about 37 ps earlier at SS than in
 revision B, so the chip's registers at the block's interfaces need that much
-less delay. In the model sessions, with ideal input edges, no hold path from
-an input reads below zero, so the BUFx2 limit on the chip's drivers that
-revision B needs does not apply to the derivative.
+less delay. In the model sessions, with ideal input edges, the paths from
+inputs read at least +24.9 ps of hold at FF, so the BUFx2 limit on the chip's
+drivers that revision B needs does not apply to the derivative. The hold
+recovery keeps 22 ps of hold margin on those paths in the flow for that
+reason (Siljan-TXS plan, section Hold recovery). The block's own worst hold
+at FF is +9.1 ps in sign-off, which leaves the 4 to 6 ps that the chip's flat
+timing can read worse inside a block.
 
 The derivative has its own bumps. Its M9 straps are those of the grid above,
 and the bumps are 16 um wide, in rows at y = 14.8, 64.8 and 114.8 um, each
@@ -557,5 +563,7 @@ covering two or three straps of its rail.
      - 41.18, 91.18, 141.18 and 191.18 um
      - 14.8, 64.8 and 114.8 um
 
-The figures come from run 26 (``runs/compact_layout.rst``) and from
-``make views REVISION=compact`` on its layout, whose check passed.
+The figures come from run 33 (``runs/compact_hold.rst``), the layout of the
+hold recovery with 778 hold cells, and from ``make views REVISION=compact`` on
+it, whose check passed. The pins, bumps and outline are those of release
+1.3's derivative.

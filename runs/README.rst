@@ -8,7 +8,8 @@ figures are sign-off's, from its own extraction. The flow repairs at 1176.5 ps (
 and TNS are read with the sign-off constraints at 1219.5 ps over all path groups of ``func``
 at SS, hold at FF, and for a revision at its own period. Overflow is the global router's, against the full track capacity, and DRC
 is the detailed router's count and sign-off's ``drc`` check. Runs 21 to 25 are the compact
-derivative's floorplan trials. Their placed figures are the placement checks' at 1,176.5 ps,
+derivative's floorplan trials, and runs 30 and 31 the trials of its hold recovery, judged at
+global route on global routing's parasitics (``runs/compact_hold.rst``). Their placed figures are the placement checks' at 1,176.5 ps,
 and the bracket after their overflow gives the edges that the global router left over its
 adjusted capacity.
 
@@ -316,3 +317,56 @@ adjusted capacity.
      - 0
      - as run 27
      - ``release_1_3.rst``
+   * - 29
+     - release 1.3's compact derivative, ``make compact-layout`` on a checkout of ``aea52d0``
+     - GDS, sign-off's ``power`` at 820 and 850 MHz
+     - +33.7 at global route, at 1,176.5 ps
+     - 0
+     - +14.9 at global route
+     - 0 (2 tracks on 2 edges)
+     - not run
+     - 3,516 hold cells of 283.2 um2
+     - ``compact_hold.rst``
+   * - 30
+     - trials 1 to 4 and 6 to 10 of the hold recovery, from run 29's placement
+     - global route
+     - +14.4 to +42.8 at global route, at 1,176.5 ps
+     - 0
+     - +8.9 to +11.1 at global route
+     - 0 (1 to 6 tracks)
+     - not run
+     - 618 to 3,460 hold cells
+     - ``compact_hold.rst``
+   * - 31
+     - trials 5, 11, 12 and 13, to GDS; 5 and 11 signed off for ``slack``, 12 and 13 with the
+       timing models
+     - GDS, sign-off's ``slack`` and ``electrical`` (5, 11), views (12, 13)
+     - +86.7 (5), +105.5 (11)
+     - 0
+     - +5.7 (5), +8.6 (11)
+     - 0 (2 to 6 tracks)
+     - 0 (router only)
+     - 618 to 1,728 hold cells
+     - ``compact_hold.rst``
+   * - 32
+     - compact derivative with the flow files of ``a59e1f7``, 15 ps on the port paths
+       (``make compact``, stopped after the 820 MHz run)
+     - GDS, whole sign-off at 820 MHz, both modes; views
+     - +87.2
+     - 0
+     - +8.4
+     - 0 (4 tracks on 4 edges)
+     - 0
+     - 7,674 cells, 26,874 core; 618 hold cells of 45.1 um2
+     - ``compact_hold.rst``
+   * - 33
+     - compact derivative with the flow files of ``dd28f37``, 22 ps on the port paths
+       (``make compact SIGNOFF_ARGS=--record``)
+     - GDS, whole sign-off at 820 and 850 MHz, both modes; views
+     - +78.7, and +50.5 at 1,176.5 ps
+     - 0
+     - +9.1
+     - 0 (5 tracks on 5 edges)
+     - 0
+     - 7,741 cells, 26,874 core; 778 hold cells of 57.6 um2
+     - ``compact_hold.rst``
