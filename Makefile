@@ -328,14 +328,22 @@ SIGNOFF_CONFIG := signoff/siljan_txs-revb.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-function test-early test-flow bench-range
-# The two flows run side by side on 14 of the machine's 15 cores, each on a fixed thread count.
-# The compact derivative gets 8 because its synthesis, which takes 8 threads in any case, still
-# has to run, while revision B's netlist is already built by test-checks. Each flow's lines are
-# marked with its name, and the rule fails if either flow fails.
-test: test-function bench-range test-checks compact-test-checks
+# Two steps, each of two parts side by side on 14 of the machine's 15 cores, every part on a
+# fixed thread count: first sign-off's function checks beside the bench at both ends of the
+# NUM_PORTS range and the own checks on their bad inputs, 7 threads each; then the two flows to
+# placement. The compact derivative gets 8 because its synthesis, which takes 8 threads in any
+# case, still has to run, while revision B's netlist is already built by test-checks. Each
+# part's lines are marked with its name, and a step fails if either of its parts fails.
+test:
+	( $(MAKE) --no-print-directory test-function NUM_CORES=7 2>&1 | sed -u 's/^/function: /' ) & function_part=$$!; \
+	( { $(MAKE) --no-print-directory bench-range NUM_CORES=7 && $(MAKE) --no-print-directory test-checks && \
+	    $(MAKE) --no-print-directory compact-test-checks; } 2>&1 | sed -u 's/^/checks: /' ) & checks_part=$$!; \
+	status=0; \
+	wait $$function_part || { echo "FAIL: sign-off's function checks"; status=1; }; \
+	wait $$checks_part || { echo "FAIL: the bench at 640 and 1,024 ports, or the own checks on their bad inputs"; status=1; }; \
+	[ $$status -eq 0 ] || exit 1; \
 	( $(MAKE) --no-print-directory test-flow NUM_CORES=6 2>&1 | sed -u 's/^/revb: /' ) & revb=$$!; \
 	( $(MAKE) --no-print-directory compact-test-flow NUM_CORES=8 2>&1 | sed -u 's/^/compact: /' ) & compact=$$!; \
-	status=0; \
 	wait $$revb || { echo "FAIL: revision B's flow to placement"; status=1; }; \
 	wait $$compact || { echo "FAIL: the compact derivative's flow to placement"; status=1; }; \
 	exit $$status
