@@ -460,12 +460,14 @@ section carries each fix.
        0.102 um2), so every scan hop that needs a few picoseconds would get
        one, the count falling about 25% while the area rises about 5%, and
        paths into the SRAMs losing 69 ps of setup at SS.
-     - medium
+     - high
      - Two repair passes with different cells allowed: the delay cells
        alone up to 20 ps below the final margin, then BUFx2 alone up to
        the final margin. The trials read which cell each pass took: the
-       tool chose HB1xp67 to HB4xp67 for each end, not one for the run.
-     - Trials 1, 2 and 3 and the final layout (runs 30 and 33,
+       tool chose the delay cell for each end, not one for the run
+       (HB1xp67 to HB3xp67 in trials 1 to 3, HB4xp67 too in trials 8 and
+       12).
+     - Trials 1, 2, 3, 8 and 12 and the final layout (runs 30, 31 and 33,
        ``runs/compact_hold.rst``), which give the cells by master
    * - 19
      - Scan order. SDFH has only QN, so every SI wire loads the flop's
@@ -477,19 +479,20 @@ section carries each fix.
        stitched again: its flops, clock, length, ports and synchronizer
        pairs kept, its leaf groups ordered by gap and by the sign of the
        skew between them, the flops of a group by location, the SI wire
-       charged against the launching flop's setup slack, hops capped near
-       20 um.
-     - Trial 10 and the final layout (runs 30 and 33): hops over 20 um 284
-       to 93, SI wire 31.2 to 26.9 mm, hold cells at scan ends 1,381 to 73;
-       setup at SS and the eight chains' flush on the final layout
+       charged against the launching flop's setup slack, hops over 20 um
+       avoided where the search finds an order without them.
+     - Trial 10 (run 30): hold cells at scan ends 1,381 to 73. Run 33:
+       hops over 20 um 284 to 93, SI wire 31.2 to 26.9 mm, setup at SS,
+       the setup repair's cells on SI nets (320 against 365) and the eight
+       chains' flush
    * - 20
      - Margins. Margins set from the difference between a repair's
        parasitics and sign-off's extraction aim sign-off's hold at about 0.
        The timing models' input hold at FF (+4.8 ps in release 1.3) would go
-       negative, the chip's flat timing reads hold inside a block 4 to 6 ps
-       worse than the block alone, and the SRAMs' 50 ps hold comes from a
-       typical-only view.
-     - medium
+       negative, the chip's flat timing can read hold inside a block 4 to
+       6 ps worse than the block alone, and the SRAMs' 50 ps hold comes from
+       a typical-only view.
+     - high
      - The 15 ps margin stays at the SRAM inputs; the paths from input
        ports take 22 ps, since with 15 ps one of them read -8.8 ps in the
        FF model's session, whose input edges are ideal. At register and
@@ -502,8 +505,8 @@ section carries each fix.
    * - 21
      - Baseline. No committed script counted the hold cells, no area of
        them existed, and the workload's power (the SRAMs take 92.3 mW of
-       104.26 in sign-off's figures) cannot show a saving of tenths of a
-       milliwatt.
+       104.26 in sign-off's figures) is too coarse to judge a saving of a
+       tenth of a milliwatt.
      - medium
      - ``scripts/hold_cells.py`` counts them, sums their area and power and
        splits them by the end of their chains, and must reproduce the

@@ -1268,18 +1268,19 @@ gives 3,516 cells (2,593 BUFx2 and 923 BUFx4) of 283.2 um2, the baseline:
 Their own power is 0.139 mW at 1,219.5 ps and 0.142 mW at 1,176.5 ps in
 sign-off's per-instance power, 0.34% of that table's 40.26 and 41.71 mW,
 which leaves out the SRAMs' stated power; the workload's power is 104.26 and
-105.71 mW, 92.3 and 93.3 mW of it in the SRAMs. A saving of
-tenths of a milliwatt cannot show in the workload's power, so power is a
-guard here, not a target: no higher than release 1.3's at either period.
+105.71 mW, 92.3 and 93.3 mW of it in the SRAMs (estimates, from the SRAMs'
+typical-only Liberty and stated powers). A saving of about a tenth of a
+milliwatt is too small to judge in that figure, so power is a guard here,
+not a target: no higher than release 1.3's at either period.
 
 The causes lie in the flow. The scan chains are stitched by location after
 the first global placement, before the tree exists, so neighbouring flops of
 a chain often hang on different leaves of the tree, and a hop whose capture
 clock comes later than its launch clock needs padding. One flat 15 ps margin
 covers every end. And the hold repair of the place-and-route tool also pads
-ends that already meet the margin, to keep slack in hand: of the 1,685
-cells that its repair after global routing added in one trial, 920 came
-after every end met the margin (trial 2, ``runs/compact_hold.rst``).
+ends that already meet the margin: of the 1,685 cells that its repair after
+global routing added in one trial, 920 came after every end met the margin
+(trial 2, ``runs/compact_hold.rst``).
 
 Levers
 ~~~~~~
@@ -1298,72 +1299,78 @@ router's overflow and the wire length.
    * - release 1.3's flow (run 29)
      - 3,516, 283.2 um2
      - +33.7 ps
-   * - margins by end kind alone (trial 2)
+   * - 9 ps at register and scan ends, BUFx2 alone (trial 2)
      - 3,460, 252.3 um2
      - +23.5 ps
-   * - and the delay cells' pass (trial 1)
+   * - 9 ps, delay cells first, then BUFx2 (trial 1)
      - 3,407, 247.9 um2
      - +42.8 ps
-   * - and no padding of ends that meet the margin (trial 3)
+   * - trial 1 with no padding of ends that meet the margin (trial 3)
      - 1,728, 125.9 um2
      - +18.5 ps
-   * - margin 11 ps from sign-off's correlation (trial 6)
+   * - trial 3 with 11 ps, from sign-off's correlation (trial 6)
      - 1,969, 143.9 um2
      - +14.4 ps
-   * - and setup repair again after hold (trial 7)
+   * - trial 6 and setup repair again after hold (trial 7)
      - 1,961, 143.1 um2
      - +26.9 ps
-   * - SRAM clock aim 10 and 20 ps earlier (trials 8, 9)
+   * - trial 7 with the SRAM clocks aimed 10 and 20 ps earlier (trials 8, 9)
      - 2,597, 191.4 um2; 2,448, 179.1 um2
      - +29.4, +30.5 ps
-   * - and the scan chains stitched along the tree (trial 10)
+   * - trial 7 and the scan chains stitched along the tree (trial 10)
      - 618, 45.5 um2
      - +32.3 ps
-   * - and 22 ps on the port paths (trial 13, to GDS)
+   * - trial 10 with 22 ps on the port paths (trial 13, to GDS; run 33)
      - 778, 57.6 um2
-     - +25.5 ps at global route; sign-off +50.5 ps (run 33)
+     - +25.5 ps at global route; sign-off +50.5 ps
 
 Scan order. SDFH has only QN, so every SI wire loads the flop's functional
 net: at SS an LVT SDFHx1 rises 70 ps into 2.9 fF and 117 ps into 11.5 fF,
-so a 50 um hop adds about 45 ps to every path that the flop launches.
-``flow/compact/scan_hops.tcl`` stitches each chain again after the tree is
-built and before its repair. It keeps each chain's flops, clock, length, scan
-ports and synchronizer pairs, groups the flops by leaf (a gated leaf split
-where its flops lie apart), orders the groups by the gap between them and the
-sign of the skew between their clocks at FF, and the flops of a group by
-location, and it charges an SI wire against the launching flop's setup slack
-at SS above 50 ps. Hops over 20 um fell from 284 to 93 (64 of them kept,
-since they leave a flop through a repair buffer of their own or join the
-reset synchronizer's two stages), the SI wire from 31.2 to 26.9 mm, and the
-scan ends under 9 ps of hold at FF on placement's wires from 781 to 21. The
-chains that end at scan inputs fell from 1,381 cells to 73 (trial 10).
+so a 50 um hop (about 8.7 fF) adds about 45 ps to every path that the flop
+launches. ``flow/compact/scan_hops.tcl`` stitches each chain again after the
+tree is built and before its repair. It keeps each chain's flops, clock,
+length, scan ports and synchronizer pairs, and groups the flops by leaf, a
+gated leaf split where its flops lie apart. It orders the groups by the gap
+between them and by the skew between their clocks at FF, a later launch
+clock being free, and the flops of a group by location. A hop whose SI
+wire, taken at 2.5 ps a micron, would bring the launching flop's setup slack
+at SS below 50 ps is priced heavily, as are hops over 20 um, which the search
+avoids where it finds an order without them. In run 33, hops over 20 um fell from 284 to 93,
+of which 64 could not change (they leave a flop through a repair buffer of
+its own or join the reset synchronizer's two stages), and the SI wire from
+31.2 to 26.9 mm. On the database before repair, on the placement's wire
+estimates, the scan inputs under 9 ps of hold at FF fell from 781 to 21. The
+hold cells whose chains end at scan inputs fell from 1,381 to 73 (trial 10).
 
-Padding. ``-hold_missed_only`` (the tool's settings in tools/) leaves the
-ends that meet the margin as they are. That halved the count at the same
-margins (trials 1 and 3).
+Padding. An option of the place-and-route tool's hold repair, set in its
+settings in tools/, leaves the ends that meet the margin as they are. That
+halved the count at the same margins (trials 1 and 3).
 
-Delay cells. The kit's delay cells HB1xp67 to HB4xp67 are barred with every
-``*xp*`` cell. The repair takes them in a first pass alone, up to a margin
-20 ps below the final one, so that only large deficits take them, and the
-smallest buffer (BUFx2) alone in a second pass up to the final margin. The
-tool chose the delay cell for each end, HB1xp67 to HB3xp67, not the largest
-for the whole run. In the final layout the first pass took 32 cells of 778.
+Delay cells. The base's settings bar the kit's delay cells HB1xp67 to
+HB4xp67 with every ``*xp*`` cell. The repair takes them in a first pass
+alone, up to a margin 20 ps below the final one, so that only large deficits
+take them, and the smallest buffer (BUFx2) alone in a second pass up to the
+final margin. The tool chose the delay cell for each end, from HB1xp67 to
+HB4xp67, not the largest for the whole run. In run 33 the first pass took 32
+cells of 778, HB1xp67 to HB3xp67.
 
 Margins. The SRAM inputs keep the base's 15 ps, since their 50 ps hold comes
 from a typical-only view. At register and scan ends the margin follows the
 measured difference between global routing's parasitics and sign-off's
 extraction. With a 9 ps margin, sign-off's hold at FF read up to 4.2 ps less
 than global routing at the scan ends near the margin, and its worst hold was
-+5.7 ps (trial 5). An 11 ps margin leaves sign-off's worst hold at FF at
-least +6 ps, the margin that the chip's flat timing takes inside a block,
-and read +8.6 ps (trial 11). The paths from input ports first kept 15 ps
-too (run 32), and the timing model's session at FF, which has ideal input
-edges, read -8.8 ps on ``crd_return[2]``, which sign-off, behind the
-constraints' BUFx2 driver, read at +8.4 ps: its input buffer, an HB1xp67
-from placement's repair, is 17 ps faster on the ideal edge. With 30 ps on
-the port paths the models' worst input hold at FF was +29.0 ps for 322 more
-cells, and with 22 ps +24.9 ps for 160 more (trials 12 and 13). The port
-paths take 22 ps.
++5.7 ps (trial 5), under the +6 ps that the block keeps for the chip's flat
+timing, which can read hold inside a block 4 to 6 ps worse than the block
+alone (not measured on this design). With an 11 ps margin sign-off's worst
+hold at FF read +8.6 ps (trial 11) and +9.1 ps (run 33). The paths from input
+ports first kept 15 ps too (run 32). The timing models are written with ideal
+input edges, and the FF model's session then read -8.8 ps on
+``crd_return[2]``. Sign-off read +8.4 ps on that path behind the
+constraints' BUFx2 driver. Its input buffer, an HB1xp67 from placement's
+repair, is 17 ps faster on the ideal edge. With 30 ps on the port paths the
+models' worst input hold at FF was +29.0 ps, for 322 more cells, and with 22
+ps it was +24.9 ps, for 160 more (trials 12 and 13). The port paths take 22
+ps.
 
 SRAM clock aim. The SRAMs' clocks are hung on the tree net whose arrival is
 nearest the median flop's, among six timed nets for each SRAM. An aim 10 or
@@ -1385,5 +1392,8 @@ Targets
   the wire length and the setup repair's cells on SI nets reported against
   release 1.3.
 - Sign-off's cell area below 7,954.09 um2, and power no higher than 104.257
-  mW at 820 MHz and 105.705 mW at 850 MHz.
+  mW at 820 MHz and 105.705 mW at 850 MHz, with the hold cells' own power and
+  its saving stated.
+- The timing models' input hold at FF at least 0, and the integration notes
+  written again from the new layout.
 - All that release 1.3's derivative meets, met again.

@@ -9,7 +9,8 @@ and TNS are read with the sign-off constraints at 1219.5 ps over all path groups
 at SS, hold at FF, and for a revision at its own period. Overflow is the global router's, against the full track capacity, and DRC
 is the detailed router's count and sign-off's ``drc`` check. Runs 21 to 25 are the compact
 derivative's floorplan trials, and runs 30 and 31 the trials of its hold recovery, judged at
-global route on global routing's parasitics (``runs/compact_hold.rst``). Their placed figures are the placement checks' at 1,176.5 ps,
+global route on global routing's parasitics (``runs/compact_hold.rst``); from run 29 on, the
+last column gives the hold cells too. Their placed figures are the placement checks' at 1,176.5 ps,
 and the bracket after their overflow gives the edges that the global router left over its
 adjusted capacity.
 
@@ -340,11 +341,11 @@ adjusted capacity.
    * - 31
      - trials 5, 11, 12 and 13, to GDS; 5 and 11 signed off for ``slack``, 12 and 13 with the
        timing models
-     - GDS, sign-off's ``slack`` and ``electrical`` (5, 11), views (12, 13)
+     - GDS, sign-off's ``slack`` and ``electrical`` (5, 11) and ``clocks`` (11), views (12, 13)
      - +86.7 (5), +105.5 (11)
      - 0
      - +5.7 (5), +8.6 (11)
-     - 0 (2 to 6 tracks)
+     - 0 (1 to 6 tracks)
      - 0 (router only)
      - 618 to 1,728 hold cells
      - ``compact_hold.rst``

@@ -1,10 +1,13 @@
-Compact derivative: hold recovery (runs 29 to 32)
-=================================================
+Compact derivative: hold recovery (runs 29 to 33)
+==================================================
 
 The hold recovery builds the compact derivative again with fewer hold cells (Siljan-TXS
-plan, section Hold recovery). Run 29 is the baseline, runs 30 and 31 the trials, and run 32
-the routed layout with its sign-off. Every figure below comes from these runs; the count,
-area and chain ends from ``scripts/hold_cells.py``.
+plan, section Hold recovery). Run 29 is the baseline, runs 30 and 31 the trials, run 32 the
+first layout and run 33 the routed layout with its sign-off. The figures of the derivative in
+this job come from these runs, the count, area and chain ends from ``scripts/hold_cells.py``;
+release 1.3's figures other than its hold cells and power come from its record
+(``runs/compact_layout.rst``, runs 26 to 28). Power and drop rest on the SRAMs' typical-only
+Liberty and stated macro powers, so they are estimates.
 
 Baseline (run 29)
 -----------------
@@ -37,12 +40,15 @@ Trials at global route (runs 30 and 31)
 ---------------------------------------
 
 Each trial ran the derivative's clock tree and global routing, with its repair, from run 29's
-placement, on four threads (trials 5 and 11 on eight, through detailed routing, fill and the
-GDS). Trials 1 to 9 ran the base's scan order; trial 10 and later, ``flow/compact/scan_hops.tcl``.
-The margins are those of register and scan ends; the SRAM inputs and the port paths took 15
-ps in every trial. Setup is the worst at SS at 1,176.5 ps on global routing's parasitics, and
-hold the worst at FF over all ends there. Overflow is the edges that the global router left
-over its adjusted capacity; against the full capacity each trial had none.
+placement, on four threads (trials 5, 11, 12 and 13 on eight, through detailed routing, fill
+and the GDS). Trials 1 to 9 ran the base's scan order; trial 10 and later,
+``flow/compact/scan_hops.tcl``. The margins in the table are those of register and scan ends;
+the SRAM inputs took 15 ps in every trial, and the paths from input ports 15 ps in trials 1 to
+11, 30 ps in trial 12 and 22 ps in trial 13. Setup is the worst at SS at 1,176.5 ps on global
+routing's parasitics, hold the worst at FF over all timing ends there, and the wire is global
+routing's. Overflow is the edges that the global router left over its adjusted capacity;
+against the full capacity each trial had none. The cells are counted by the kind of pin that
+their chains of hold cells end on.
 
 .. list-table:: trials (runs 30 and 31)
    :header-rows: 1
@@ -50,7 +56,7 @@ over its adjusted capacity; against the full capacity each trial had none.
    * - Trial
      - Repair
      - Hold cells, area
-     - Ends: scan, SRAM, before SRAM, other
+     - Cells by end: scan, SRAM, before SRAM, other
      - Setup, hold (ps)
      - Overflow, wire
    * - run 29
@@ -78,7 +84,7 @@ over its adjusted capacity; against the full capacity each trial had none.
      - +18.5, +8.9
      - 6 edges, 634,062 um
    * - 4
-     - trial 3 with ``-hold_beyond 0``
+     - trial 3, with no aim past the margin for the ends under it
      - the same as trial 3
      - the same
      - the same
@@ -130,7 +136,7 @@ over its adjusted capacity; against the full capacity each trial had none.
      - 940, 69.1 um2
      - 77, 235, 64, 564
      - models' worst input hold at FF +29.0
-     - not read
+     - 1 edge, 635,630 um
    * - 13
      - run 32's flow with 22 ps on the port paths, to GDS and the timing models
      - 778, 57.6 um2
@@ -141,13 +147,14 @@ over its adjusted capacity; against the full capacity each trial had none.
 What the trials showed:
 
 - Margins by end kind alone (trial 2) saved 56 cells. The delay cells' pass (trial 1) saved
-  53 more and 4.4 um2. The tool chose HB1xp67, HB2xp67 and HB3xp67 end by end (53, 33 and 6
-  in trial 1), not the largest for the whole run.
+  53 more and 4.4 um2. The tool chose the delay cell end by end, not the largest for the
+  whole run: HB1xp67, HB2xp67 and HB3xp67 (53, 33 and 6 in trial 1), and HB4xp67 too in
+  trials 8 and 12 (19 and 21).
 - The tool's hold repair pads ends that already meet the margin. In trial 2 its repair after
   global routing found 229 ends under the margin and added 1,685 cells; every end met the
   margin after 765 of them, and the other 920 came after. Leaving such ends alone (trial 3)
-  halved the count at the same margins. ``-hold_beyond 0`` changed nothing (trial 4), so
-  ends under the margin are aimed at the margin itself.
+  halved the count at the same margins. Trial 4, which aims the ends under the margin at the
+  margin itself and no further, gave the same count as trial 3.
 - With a 9 ps margin, sign-off's worst hold at FF was +5.7 ps (trial 5), on a scan hop
   between two leaves 45 ps apart at FF. At the scan ends that global routing put under 15 ps,
   sign-off read a median 0.5 ps more and at worst 4.2 ps less; at the register ends at least
@@ -155,8 +162,10 @@ What the trials showed:
   +6.9 ps in sign-off. An 11 ps margin was taken for register and scan ends, which gave +8.6
   ps in sign-off (trial 11), where the scan ends under 15 ps read at worst 5.4 ps less than
   global routing.
-- Setup at global routing fell from +33.7 to +14.4 ps with the two-pass repair (trial 6).
-  Setup repair again after hold (trial 7) took it back to +26.9 ps with 8 cells fewer. In
+- Setup at global routing read +42.8 ps with the two passes (trial 1), +18.5 ps once met ends
+  were left unpadded (trial 3) and +14.4 ps with the 11 ps margin (trial 6); the cause of
+  these moves was not isolated. Setup repair again after hold (trial 7) took it to +26.9 ps
+  with 8 cells fewer. In
   trial 3 the worst path was the lane 1 token pipeline's bucket update, whose launch clock
   came 42 ps after its capture clock at SS, with no hold cell on it.
 - An earlier SRAM aim (trials 8 and 9) raised the count. The six timed nets of each SRAM lie
@@ -190,22 +199,27 @@ Run 33: the routed layout and its sign-off
 ``make compact NUM_CORES=12 SIGNOFF_ARGS=--record`` with the files of ``dd28f37``: the feed
 point check, the flow from synthesis to GDS, sign-off of the one layout as
 ``siljan_txs_compact`` (1,219.5 ps) and ``siljan_txs_compact-850`` (1,176.5 ps), the own
-scripts and the hold cell count. The layout equals trial 13's byte for byte.
+scripts and the hold cell count. Its DEF equals trial 13's byte for byte.
+
+The scan chains were stitched again after the tree: 284 hops over 20 um became 93, of which 64
+could not change (63 leave a flop through a repair buffer of its own, which keeps its load,
+and one joins the reset synchronizer's two stages, 105 um apart) and at least 5 of the other
+29 link a lone flop to its chain, so about 24 were left by the order's search. The SI wire
+fell from 31.2 to 26.9 mm.
 
 .. image:: compact_hold_routed.png
 
 The picture (``make compact-image``) shows the cells in grey, the macros in green and the
 clock wires in colour.
 
-.. code-block:: text
+The clock tree stage's hold passes added 30 delay cells and then 377 buffers, and the setup
+repair after them 1 hold cell. After global routing the setup repair ahead of the passes added
+31 hold cells, which it places to keep hold at the margin as it resizes, and the passes 2 and
+337. Global routing left 5 tracks over the adjusted capacity on 5 edges,
+all with free tracks, and detailed routing ended with no violation (the tool's log lines are
+in ``tools/logs/compact_hold_run33.txt``). The count on the routed layout:
 
-   [INFO FLW-0974] hold pass 1: delay cells to -9 ps
-   [INFO RSZ-0032] Inserted 30 hold buffers.
-   [INFO FLW-0975] hold pass 2: smallest buffer to 11 ps
-   [INFO RSZ-0032] Inserted 377 hold buffers.
-   ...
-   [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
-   [INFO DRT-0199]   Number of violations = 0.
+.. code-block:: text
 
    hold cells in build/compact/results/asap7/siljan_txs/base/6_final.def: 778, 57.61 um2
      BUFx2_ASAP7_75t_R           725     52.85 um2
@@ -225,14 +239,15 @@ clock wires in colour.
 
 The BUFx3 and BUFx4 are hold cells that setup repair sized up afterwards. Against run 32, the
 22 ps on the port paths added 151 cells at ``other`` ends (register data inputs and logic
-between registers); 276 of the 393 chains start at a logic cell of synthesis, 89 at a flop, 18
-at an input buffer or port and 10 at a cell that setup repair added.
+between registers). Of the 393 chains of hold cells (a chain starts at the net that drives
+its first hold cell), 276 start at a logic cell of synthesis, 89 at a flop, 18 at an input
+buffer or port and 10 at a cell that setup repair added.
 
 .. list-table:: the hold recovery against release 1.3 (runs 29 and 33)
    :header-rows: 1
 
    * - Figure
-     - Release 1.3 (run 29)
+     - Release 1.3 (runs 26 to 29)
      - Run 33
    * - hold cells, area
      - 3,516, 283.2 um2
@@ -291,14 +306,14 @@ layout:
 
    SIGNOFF PASS siljan_txs_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS siljan_txs_compact-850: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   cells 7792 um2, SRAMs 9831 um2, core 26874 um2, utilization 65.6%
+   cells 7792 um2, SRAMs 9831 um2, core 26874 um2, utilization 65.6%   (cells with taps)
    L 3323 R 52523, SLVT 0.0%
    pin channels 5 um, 8 um for fakeram_256x128
    corner SS sinks 8774 insertion_ps 289.4 skew_ps 56.3
    corner TT sinks 8774 insertion_ps 219.1 skew_ps 39.5
    corner FF sinks 8774 insertion_ps 179.3 skew_ps 33.3
    chain 1: 1252 flops, 1316 bits checked, 0 wrong       (each of the eight chains: 0 wrong)
-   Verdict: EQUIVALENT (exit 0)
+   (equivalence of the routed netlist with rtl/: proved, exit 0)
    reset check, rtl, alone: PASS      reset check, netlist, together: PASS   (all four PASS)
    power in .../siljan_txs_compact/power/instances.tsv: hold cells 0.025 mW of 40.169 mW (0.06%)
    power in .../siljan_txs_compact-850/power/instances.tsv: hold cells 0.025 mW of 41.615 mW (0.06%)
