@@ -328,22 +328,27 @@ SIGNOFF_CONFIG := signoff/siljan_txs-revb.toml
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: test test-function test-early test-flow bench-range
-# Two steps, each of two parts side by side on 14 of the machine's 15 cores, every part on a
-# fixed thread count: first sign-off's function checks beside the bench at both ends of the
-# NUM_PORTS range and the own checks on their bad inputs, 7 threads each; then the two flows to
-# placement. The compact derivative gets 8 because its synthesis, which takes 8 threads in any
-# case, still has to run, while revision B's netlist is already built by test-checks. Each
-# part's lines are marked with its name, and a step fails if either of its parts fails.
+# Two parts side by side on 14 of the machine's 15 cores, every step on a fixed thread count:
+# sign-off's function checks on 7 threads, and beside them the bench at both ends of the
+# NUM_PORTS range and the own checks on their bad inputs on 7, then the two flows to placement,
+# revision B's on 3 threads and the compact derivative's on 4. Revision B's netlist is built by
+# test-checks, and the compact derivative's synthesis takes 8 threads in any case. Each part's
+# lines are marked with its name, and the rule fails if either part fails.
 test:
 	( $(MAKE) --no-print-directory test-function NUM_CORES=7 2>&1 | sed -u 's/^/function: /' ) & function_part=$$!; \
 	( { $(MAKE) --no-print-directory bench-range NUM_CORES=7 && $(MAKE) --no-print-directory test-checks && \
-	    $(MAKE) --no-print-directory compact-test-checks; } 2>&1 | sed -u 's/^/checks: /' ) & checks_part=$$!; \
+	    $(MAKE) --no-print-directory compact-test-checks && $(MAKE) --no-print-directory test-flows; } 2>&1 | \
+	  sed -u 's/^/checks: /' ) & checks_part=$$!; \
 	status=0; \
 	wait $$function_part || { echo "FAIL: sign-off's function checks"; status=1; }; \
-	wait $$checks_part || { echo "FAIL: the bench at 640 and 1,024 ports, or the own checks on their bad inputs"; status=1; }; \
-	[ $$status -eq 0 ] || exit 1; \
-	( $(MAKE) --no-print-directory test-flow NUM_CORES=6 2>&1 | sed -u 's/^/revb: /' ) & revb=$$!; \
-	( $(MAKE) --no-print-directory compact-test-flow NUM_CORES=8 2>&1 | sed -u 's/^/compact: /' ) & compact=$$!; \
+	wait $$checks_part || { echo "FAIL: the bench at 640 and 1,024 ports, the own checks or the flows to placement"; status=1; }; \
+	exit $$status
+
+.PHONY: test-flows
+test-flows:
+	( $(MAKE) --no-print-directory test-flow NUM_CORES=3 2>&1 | sed -u 's/^/revb: /' ) & revb=$$!; \
+	( $(MAKE) --no-print-directory compact-test-flow NUM_CORES=4 2>&1 | sed -u 's/^/compact: /' ) & compact=$$!; \
+	status=0; \
 	wait $$revb || { echo "FAIL: revision B's flow to placement"; status=1; }; \
 	wait $$compact || { echo "FAIL: the compact derivative's flow to placement"; status=1; }; \
 	exit $$status
