@@ -382,7 +382,8 @@ carries each fix (Siljan-TXS plan, section Compact derivative).
        arrays.
      - Drop analysis of run 21 (both arrays) and of run 24;
        ``make compact-ir``, whose feed point check fails on the base's
-       points; sign-off's ``ir`` on both compact configurations (run 26)
+       points and which ``make compact`` runs before it routes; sign-off's
+       ``ir`` on both compact configurations (run 26)
    * - 14
      - Rows stop 5 um from a macro's sides, so a 5 um channel holds no cells.
        The cells then fill about 60% of the rows, and the final utilization

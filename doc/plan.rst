@@ -1192,7 +1192,8 @@ so no bump carries more than in the base. With a first row 15 um from the
 edge the 129.6 um die would keep only two rows at this pitch. The feed points
 are the M9 straps under the bumps, 33 for VDD and 30 for VSS, and they stand
 in the derivative's own sign-off part. ``make compact-ir`` holds them to
-those that the drop analysis writes.
+those that the drop analysis writes, and ``make compact`` runs that check
+before it routes.
 
 .. list-table:: static drop at the typical corner on the placed grid
    :header-rows: 1
