@@ -371,3 +371,14 @@ adjusted capacity.
      - 0
      - 7,741 cells, 26,874 core; 778 hold cells of 57.6 um2
      - ``compact_hold.rst``
+   * - 34
+     - revision B's three grades and the compact derivative, ``make signoff`` from a clean
+       checkout at ``5c94dec``, ``SIGNOFF_ARGS=--record``
+     - GDS, whole sign-off of five configurations, both modes
+     - +89.6, +55.4, +6.3; compact +78.7 and +50.5
+     - 0
+     - +10.7; compact +9.1
+     - 0
+     - 0
+     - 7,891 cells, 31,783 core; compact 7,741 cells, 26,874 core, 778 hold cells
+     - ``compact_hold.rst``

@@ -325,3 +325,13 @@ Sign-off's figures at 1,176.5 ps: setup +50.5 ps at SS, +208.0 at TT, +289.6 at 
 workload's by 0.088 and 0.090 mW. ``make views REVISION=compact`` built the views and its
 check passed; the FF model's session read a worst hold of +9.2 ps, on a scan path, and +24.9
 ps on the input paths, and the SS session +28.2 ps. The run took 62 minutes on twelve threads.
+
+Run 34: the record from a clean checkout
+----------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=14`` on a clean checkout of ``5c94dec`` (148 minutes on fourteen threads, with CI dry runs beside it, exit 0).
+The base's DEF, without its date line, hashed to release 1.1's (``dc4bc236...``), revision B's
+points were the eleven that ``eco/revb_points.txt`` names, and revision B's three grades and
+the compact derivative's two configurations each gave **SIGNOFF PASS**, with every own script
+passing on the four layouts. The derivative's DEF equals run 33's byte for byte, so its figures
+are run 33's. ``runs/signoff.csv`` is the record that this run wrote.
