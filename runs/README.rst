@@ -382,3 +382,13 @@ adjusted capacity.
      - 0
      - 7,891 cells, 31,783 core; compact 7,741 cells, 26,874 core, 778 hold cells
      - ``compact_hold.rst``
+   * - 35
+     - release 1.4 (``7e21a50``), the five configurations on the layouts of run 34
+     - sign-off with the release bars
+     - as run 34
+     - 0
+     - as run 34
+     - 0
+     - 0
+     - as run 34
+     - ``release_1_4.rst``
