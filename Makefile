@@ -31,23 +31,26 @@ IR_SCRIPT ?= flow/ir_drop.tcl
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(CURDIR)/$(BUILD) NUM_CORES=$(NUM_CORES)
 
-# rtl/ holds revision B. The routed base is built from the frozen RTL, which eco/revb.patch gives
-# when applied in reverse to a copy of rtl/; RTL_SOURCE=head builds rtl/ as it stands, in a
-# build folder of its own (REVB_BUILD).
+# rtl/ holds revision B. The routed base is built from the frozen RTL, which revision B's
+# patches give when applied in reverse to a copy of rtl/, newest first; RTL_SOURCE=head builds
+# rtl/ as it stands, in a build folder of its own (REVB_BUILD). The base's stages follow the
+# frozen RTL's content, so a change to rtl/ that its patch records leaves them as they are.
 RTL_SOURCE ?= frozen
 REVB_BUILD := build/revb_flow
+REVB_PATCHES := eco/revb.patch
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(RTL_SOURCE),frozen)
 FROZEN_RTL := $(BUILD)/frozen
 RTL_FILES := $(patsubst rtl/%,$(FROZEN_RTL)/rtl/%,$(DESIGN_FILES))
-RTL_INPUTS := $(DESIGN_FILES) eco/revb.patch
+FROZEN_HASH := $(shell scripts/frozen_rtl.sh --hash $(REVB_PATCHES))
+RTL_HASH := frozen-$(if $(FROZEN_HASH),$(FROZEN_HASH),unknown)
 else
 RTL_FILES := $(DESIGN_FILES)
-RTL_INPUTS := $(DESIGN_FILES)
+RTL_HASH := $(shell cat $(DESIGN_FILES) | sha256sum | cut -c1-16)
 endif
 
 hash = $(shell cat $(1) /dev/null | sha256sum | cut -c1-16)
-SYNTH_HASH := $(call hash,$(RTL_INPUTS) design.json tools/synth.tcl tools/tools.mk constraints/func.sdc)-$(FLOW_CLK_PERIOD_PS)
+SYNTH_HASH := $(RTL_HASH)-$(call hash,design.json tools/synth.tcl tools/tools.mk constraints/func.sdc)-$(FLOW_CLK_PERIOD_PS)
 FLOORPLAN_HASH := $(SYNTH_HASH)-$(call hash,flow/config.mk flow/scan_swap.tcl flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOW_EXTRA_INPUTS))
 PLACE_HASH := $(FLOORPLAN_HASH)-$(call hash,flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl)
 CHECK_HASH := $(PLACE_HASH)-$(call hash,flow/place_checks.tcl constraints/func.sdc constraints/shift.sdc)
@@ -71,16 +74,10 @@ netlist: $(BUILD)/synth/siljan_txs.v
 revb-netlist:
 	$(MAKE) --no-print-directory BUILD=$(REVB_BUILD) RTL_SOURCE=head netlist
 
-# A patch that no longer applies in reverse stops the build before it touches the copy.
+# A patch that no longer applies in reverse stops the build before it uses the copy.
 ifneq ($(FROZEN_RTL),)
 $(FROZEN_RTL)/rtl.ok: $(STAMPS)/synth.hash
-	rm -rf $(FROZEN_RTL)
-	mkdir -p $(FROZEN_RTL)
-	cp -r rtl $(FROZEN_RTL)/rtl
-	patch -R -p1 -s -f --dry-run -d $(FROZEN_RTL) < eco/revb.patch > $(FROZEN_RTL)/patch.log 2>&1 \
-	  || { cat $(FROZEN_RTL)/patch.log; echo "FAIL: eco/revb.patch no longer applies in reverse to rtl/,"\
-	       "so the frozen RTL of the routed base can't be rebuilt"; exit 1; }
-	patch -R -p1 -s -f -d $(FROZEN_RTL) < eco/revb.patch
+	scripts/frozen_rtl.sh $(FROZEN_RTL) $(REVB_PATCHES)
 	touch $@
 endif
 
