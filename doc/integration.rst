@@ -100,7 +100,15 @@ its grants without touching the other three links:
 
 A re-enable before IDLE would charge the frames of grants picked before the
 disable to the new login credit, and a group moved before IDLE could send an
-exchange's later bursts before its earlier ones left on the old link. The
+exchange's later bursts before its earlier ones left on the old link. The same
+holds for a group moved between two enabled links: grants already picked stay
+on the old link until taken, and the exchange's handle is free once its last
+burst shows on either link. The command engine can then reuse the handle
+while an earlier burst of the old exchange still waits on the old link, and
+see two exchanges with that handle in flight. Where the order of an
+exchange's bursts matters, firmware moves a group only once the old link's
+grant port holds none of the group's grants, for example by stopping the link
+as above. The
 ports of a disabled link's groups keep their exchanges and are picked again
 once the link is enabled or their group moved.
 

@@ -149,14 +149,18 @@ An exchange's descriptor lies in descriptor bank handle[1:0], and each grant
 reads the bank of its exchange. Grant reads have the banks first. An enqueue
 to a port whose list is not empty also writes a link into the bank of the
 port's last exchange, and that link waits until the bank has a cycle without a
-grant read. A bank holds up to four waiting links. With multi-burst exchanges,
-eligible ports in all lanes and at most two links waiting in any one bank, the
-block accepts an enqueue at least every fourth cycle. No bound is given beyond
-that. In a bank that every grant reads, an enqueue was seen to wait four
-cycles with three links waiting, and with four links waiting it waited for as
-long as the grants kept reading the bank. Single-burst exchanges can also be
-accepted more slowly, because grant reads take the descriptor banks in most
-cycles.
+grant read. A bank holds up to four waiting links. An enqueue's payload also
+waits in its bank until the bank has a cycle without a grant read, and the
+bank holds one waiting payload. The block accepts an enqueue at least every
+fourth cycle while every lane is granted at full rate with multi-burst
+exchanges, at most two links wait in any one bank, and no earlier payload
+still waits in the enqueue's bank. No bound is given beyond that. Enqueues
+whose handles share a bank that grants read in most cycles come further apart,
+with no bound. In a bank that every grant reads, an enqueue was seen to wait
+four cycles with three links waiting, and with four links waiting it waited
+for as long as the grants kept reading the bank. Single-burst exchanges can
+also be accepted more slowly, because grant reads take the descriptor banks
+in most cycles.
 
 Without contention, an accepted exchange on a port with an empty list is
 granted (its ``gnt_valid`` rises) within 24 cycles of the transfer if the
@@ -199,7 +203,9 @@ burst of the one before. Bursts of different ports may interleave freely.
      - 1 on the burst with index 0
 
 A grant goes to link ``GROUP_LINK`` of the port's group, as that register
-stood when the grant was picked. ``gnt_valid[k]`` stays high and
+stood when the grant was picked. Bursts are shown in order on one link. After
+a move of the group to another link they can show out of order across the
+two (section Meeting points). ``gnt_valid[k]`` stays high and
 ``gnt_data`` for link k stays unchanged until a cycle with ``gnt_ready[k]``
 high. Each link has an output buffer of 8 grants. While it holds grants,
 ``gnt_valid`` shows them one per cycle in the order in which they were
@@ -267,8 +273,9 @@ can therefore be picked from phase 5, 5 cycles after the refill's counter
 value. A refill never waits for other work, so every context is refilled
 exactly every 2,048 cycles.
 
-A port's bucket is charged at its grant's pick. A pick that takes the
-bucket to zero or below makes the port ineligible for its lane's next pick.
+A port's bucket is charged at its grant's pick (section Meeting points gives
+the order against a refill of the same port). A pick that takes the bucket to
+zero or below makes the port ineligible for its lane's next pick.
 
 Events
 ------
@@ -294,9 +301,10 @@ whose port is at or above ``NUM_PORTS`` is dropped and counted in
 ``EVT_DROPS``.
 
 An alarm for port p transferred in cycle T makes p ineligible: no pick of p
-happens in cycle T+3 or later until a refill after the alarm's update has
-made the bucket positive again. The update follows within 64 cycles of the
-transfer without contention. It cuts the rate and drains the bucket:
+happens in cycle T+3 or later until a refill or a ``CTX_TOKENS`` write after
+the alarm's update has made the bucket positive again. The update follows
+within 64 cycles of the transfer without contention. It cuts the rate and
+drains the bucket:
 
     cut = rate - (rate >> ALARM_SHIFT)
     rate = cut if cut >= RATE_FLOOR, else min(rate, RATE_FLOOR)
@@ -311,12 +319,12 @@ A warning sets the port's hold flag at its update.
 
 The restore tick is every ``TICK_SWEEPS`` sweeps (never when it is 0). At
 the end of each sweep a sweep count is compared with ``TICK_SWEEPS``: when
-the count plus one reaches it, a tick happens, the epoch in ``STATUS``
+the count plus one is at least it, a tick happens, the epoch in ``STATUS``
 toggles and the count returns to 0. The count starts at 0 with the cycle
-counter. At a port's first refill after a
-tick, before the rate is added, the rate becomes min(rate + RESTORE_STEP,
-RATE_CEILING) if the hold flag is clear and the rate is below the ceiling,
-and the hold flag is then cleared.
+counter. The count also advances while ``TICK_SWEEPS`` is 0, and stops at
+255. At a port's first refill after a tick, before the rate is added, the rate
+becomes min(rate + RESTORE_STEP, RATE_CEILING) if the hold flag is clear and
+the rate is below the ceiling, and the hold flag is then cleared.
 
 ``evt_ready`` is low during a core reset and the memory clear, and while any
 lane's event queue could not take one more event beyond those already
@@ -354,7 +362,8 @@ from cycle W+1 on, and pulses of ``crd_return[k]`` from cycle W-1 on are
 lost or ignored. A pick of
 link k in cycle W itself was allowed before the write and still goes ahead.
 Grants already picked for link k, at most 4 in flight and up to 8 in its
-output buffer, are charged to the counter as usual, reach the output buffer
+output buffer, are charged to the counter as usual, except a charge in cycle
+W, which the load replaces. They reach the output buffer
 within 5 cycles of their pick, and are shown on the link's grant port until
 taken, whatever ``gnt_ready[k]`` does; the link's transmit engine drops what
 it can't send. A disabling write to a link that is already disabled leaves it
@@ -393,7 +402,7 @@ Grant latency
 
 A backlogged port that becomes pickable shows ``gnt_valid`` for its grant at
 most 8 cycles after the cycle in which the count starts, without contention.
-Without contention means that no other port can be picked in its lane, its
+Without contention means that no other port can be picked in any lane, its
 link has buffer room, and its link keeps credit (for a refill or a write). The
 count starts as follows.
 
@@ -479,8 +488,7 @@ ends with ``apb_pslverr``.
      - RW
      - 0
      - write: [15:0] counter value, [30] disable (1) or enable (0); read: [15:0]
-       counter, [29] IDLE (disabled and output buffer empty), [31] enabled; other
-       bits read 0
+       counter, [29] IDLE (disabled and output buffer empty), [31] enabled
    * - 0x040
      - ``ENQ_DROPS``
      - RO
@@ -521,7 +529,10 @@ The ``CTX_*`` registers are windows on the token word of one port. A read
 returns the field as the word stands when the access reaches the token
 memory. A write replaces only that field. A write of ``CTX_TOKENS`` also sets
 the port's eligibility to (bucket > 0), except that a pending alarm drain
-keeps it clear. Read-only fields read as 0 where no field is listed.
+keeps it clear. With ``CTX_PORT`` at or above ``NUM_PORTS`` a context access
+completes without an error, and its result is free.
+
+Bits outside the listed fields read as 0 and are ignored on writes.
 
 A context access waits for the memory clear to end, with ``apb_pready`` low.
 Every other register access takes a bounded number of cycles of both clocks.
@@ -557,8 +568,14 @@ in flight at the reset are lost, and every handle is free again.
 
 ``apb_pready`` is low while the APB side is in reset. An access that starts
 in the first cycle after ``presetn`` rises waits and then completes normally.
-An access during a core reset, or one that a core reset interrupts, ends
-with ``apb_pslverr``. Two accesses on either side of either reset each
+The APB side sees ``rst_n`` through a two-flop synchronizer on ``pclk``. An
+access that ends within four ``pclk`` periods after ``rst_n`` falls, or whose
+setup phase starts less than one ``pclk`` period before ``rst_n`` rises, may
+either complete or end with ``apb_pslverr``. One that completes takes effect,
+and one that started before ``rst_n`` rose does so once the APB side's view of
+the reset has cleared. Every other
+access during a core reset, or one that a core reset interrupts, ends with
+``apb_pslverr``. Two accesses on either side of either reset each
 complete or end with an error, and never return the other's data.
 
 Meeting points
@@ -583,6 +600,10 @@ follows.
      - the refill counts, then the update drains it
    * - credit return and grant on one link
      - both change the counter in the same cycle
+   * - grant and refill of one port
+     - a grant picked before the refill's counter value is charged before the
+       refill adds the rate; one picked in that cycle or later is charged
+       after it, which matters where ``BUCKET_DEPTH`` clips the sum
    * - ``CTX_TOKENS`` write and a grant or refill of the port
      - the order is free; the result is one of the two orders
    * - two APB accesses across a reset
@@ -595,7 +616,8 @@ follows.
        disabling one
    * - disabling ``LINK_CREDIT[k]`` write in cycle W and a pick of link k
      - a pick in cycle W goes ahead, is charged and is shown on the grant
-       port; no pick from W+1
+       port; no pick from W+1; a charge in cycle W is lost, since the load
+       replaces it
    * - disabling ``LINK_CREDIT[k]`` write and grants in link k's buffer
      - they stay shown until taken; IDLE reads 1 once the buffer is empty
    * - disabling write to a link that is already disabled
@@ -603,6 +625,11 @@ follows.
    * - ``GROUP_LINK`` write that moves a group onto a disabled link
      - the group's ports wait, keeping their exchanges, and are picked once
        the link is enabled; other links' picks go on
+   * - ``GROUP_LINK`` write that moves a group between enabled links
+     - picks from the next cycle use the new link; grants already picked stay
+       on the old link until taken, so the bursts of one exchange can show out
+       of order across the two links, and its handle is free once its last
+       burst shows, on either link
    * - ``GROUP_LINK`` write that moves a group off a disabled link
      - picks from the next cycle use the new link; grants already picked stay
        on the old link until taken (firmware waits for IDLE first)

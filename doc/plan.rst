@@ -333,7 +333,7 @@ the eligibility outcome at the end of t+3 with its write. The port is
 eligible from t+4, but the lane's next refill blocks t+4, so its first pick
 comes at t+5. Every context is therefore refilled exactly every 2,048
 cycles, whatever the traffic. At 896 ports, contexts 224 to 255 do not
-exist and their slots stay idle.
+exist and their refills run on unused words.
 
 A refill read at t would collide with a grant picked in the same lane at t-4
 (whose write falls at t), at t-1 (read at t) or at t+2 (read at t+3). The
@@ -450,15 +450,20 @@ counted in ``ENQ_DROPS`` if its handle is busy, its port is at or above
 where it waits for a push slot of its list lane, and the next exchange can be
 checked and posted meanwhile. ``enq_ready`` falls for one cycle after each
 transfer and rises again in the cycle after the exchange moves, so enqueues
-come at most every second cycle. A lane has a push slot every four cycles at
-full grant rate, and the exchange in the pin register moves in the cycle in
-which the one ahead of it starts its push. While at most two links wait in
-one descriptor bank, the block therefore accepts an enqueue at least every
-fourth cycle (the interface specification, section Enqueue, gives what the
-bench measured with more). A handle is busy from the cycle
-after its transfer until the cycle in which its last burst first shows on
-``gnt_valid``. Several links can show a last burst in one cycle, so the
-vector has one clear port per link.
+come at most every second cycle. A lane has a push slot every four cycles while it
+is granted at full rate. Below that rate a lane's second push slot can go to
+a pick. The exchange in the pin register moves in the cycle in which the one
+ahead of it starts its push, and a push starts only once its payload is
+posted to its bank. A bank holds one payload and writes it only in a cycle
+without a grant read. With every lane granted at full rate, at most two links
+waiting in any one bank and no earlier payload still waiting in the
+enqueue's bank, the block therefore accepts an enqueue at least every fourth
+cycle. An enqueue whose bank still holds the earlier payload waits until
+grants leave the bank a free cycle, which has no bound (the interface
+specification, section Enqueue, gives what the bench measured with more). A
+handle is busy from the cycle after its transfer until the cycle in which its
+last burst first shows on ``gnt_valid``. Several links can show a last burst
+in one cycle, so the vector has one clear port per link.
 
 An accepted enqueue pushes through the list lane of its port in one
 read-modify-write. A push into an empty list sets head and tail to h and

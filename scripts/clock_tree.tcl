@@ -32,7 +32,7 @@ if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   estimate_parasitics -placement
 }
 
-# rising clock arrival at each register and SRAM clock pin of clk, derates included
+# rising clock arrival at each register and SRAM clock pin of clk, without derates
 set sinks [all_registers -clock_pins -rise_clock clk]
 set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 if {[llength $srams] != 12} {
