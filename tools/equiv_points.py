@@ -32,15 +32,17 @@ def found_points(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", help="report.json of a points sweep")
-    parser.add_argument("points", help="the change's points, one a line")
+    parser.add_argument("points", nargs="+", help="the change's points, one a line, in one or more lists")
     args = parser.parse_args()
 
     with open(args.report) as handle:
         found = found_points(json.load(handle))
-    with open(args.points) as handle:
-        named = {line.split("#")[0].strip() for line in handle} - {""}
+    named = set()
+    for path in args.points:
+        with open(path) as handle:
+            named |= {line.split("#")[0].strip() for line in handle} - {""}
 
-    print(f"{len(found)} points differ, {len(named)} named by {args.points}")
+    print(f"{len(found)} points differ, {len(named)} named by {' '.join(args.points)}")
     for name in sorted(found - named):
         print(f"differs but not named: {name}")
     for name in sorted(named - found):
