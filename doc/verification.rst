@@ -164,7 +164,22 @@ Runs
        ``presetn`` alone in mid-traffic. ``presetn`` and then ``rst_n`` swept
        over one access in steps of 1.37 ns and 2.3 ns; the access ends or
        errs and the next one returns its own data.
-     - R13
+       Ahead of these, the apb_abandon cases: ``presetn`` abandons a
+       context access and the next access must complete as itself. A ``CTX_TOKENS``
+       read of port 5 and a ``CTX_RATE`` write of port 6 wait for the
+       clear, followed by a ``GROUP_LINK`` write and by the enabling
+       ``LINK_CREDIT[1]`` write of the bring-up order. Then 276 trials
+       abandon a context read or write, followed by a non-zero write of a
+       plain register read back and a read of ``ID``, with ``presetn`` swept
+       in steps of one ``clk`` cycle around the end of the clear and over 0
+       to 40 cycles after the setup phase, with and without grants in the
+       port's lane, and with both resets in both orders. An abandoned write
+       may leave the old or the new value of its field, the new one only
+       once it reached the core, and only the first access after
+       ``presetn`` may end with ``apb_pslverr``. Each of the states waiting
+       for the clear, for the slot and in the token lane must be hit by a
+       read and a write.
+     - R13, case 23
    * - ``+test=random_start +seed=10 +verilator+rand+reset+2 +verilator+seed+10``
      - Both resets at their minimum length from a random state, register and
        context values after the clear, traffic; then both resets released 25
@@ -419,7 +434,7 @@ mutant is tried without the whole mutant check. Each test runs in its own
 process of the bench, which keeps every C++ function small enough for the
 build to take minutes rather than a quarter of an hour. ``tools/sim.mk`` runs
 the same tests in the simulator, in four states, with the design starting
-from a random state. The twelve runs take about 15 s together, 5 s of them
+from a random state. The twelve runs take about 21 s together, 5 s of them
 in the ports run.
 
 Reset check
@@ -579,3 +594,12 @@ windows and fails on a wait of four cycles or more. With ``+links_waiting=3``
 or ``4`` the same run only reports the waits. Three links waiting gave waits
 of four cycles in every window, and four, which fill the bank's link buffer,
 gave 287 cycles, as long as the grants kept reading the bank.
+
+The apb_abandon run classes each trial by the bridge's timing, since the bench
+sees only the ports: waiting for the clear, for the lane's slot, in the token
+lane, or after the answer. With grants running a pick can delay the slot by a
+sweep phase, which the classing does not follow, and the trials with both
+resets are not classed. No first access after ``presetn`` ended with
+``apb_pslverr`` in any trial, so the branch that accepts one never ran. The
+run's own coverage rule was seen to fail (no write abandoned waiting for its
+slot) with the shift of ``rst_n`` against ``pclk`` between trials taken out.
