@@ -37,7 +37,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
 # frozen RTL's content, so a change to rtl/ that its patch records leaves them as they are.
 RTL_SOURCE ?= frozen
 REVB_BUILD := build/revb_flow
-REVB_PATCHES := eco/revb.patch
+REVB_PATCHES := eco/revb_round2.patch eco/revb.patch
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ifeq ($(RTL_SOURCE),frozen)
 FROZEN_RTL := $(BUILD)/frozen
@@ -253,11 +253,13 @@ signoff: $(RESULTS)/6_final.gds eco
 	$(MAKE) --no-print-directory compact-signoff || status=1; \
 	exit $$status
 
-# The change's points: the frozen netlist against revision B's own synthesis, register by register
+# The change's points: the frozen netlist against revision B's own synthesis, register by register,
+# against those that both rounds name
+REVB_POINTS := eco/revb_points.txt eco/revb_round2_points.txt
 .PHONY: revb-points
 revb-points: $(BUILD)/synth/siljan_txs.v revb-netlist
 	$(MAKE) --no-print-directory equiv-points EQUIV_GOLDEN=$(BUILD)/synth/siljan_txs.v \
-	  EQUIV_CANDIDATE=$(REVB_BUILD)/synth/siljan_txs.v EQUIV_PAIR_DIR=$(BUILD)/revb_points POINTS=eco/revb_points.txt
+	  EQUIV_CANDIDATE=$(REVB_BUILD)/synth/siljan_txs.v EQUIV_PAIR_DIR=$(BUILD)/revb_points POINTS="$(REVB_POINTS)"
 
 # each own check must fail on its bad input
 test-checks:

@@ -525,3 +525,38 @@ section carries each fix.
        tool's settings (tools/repair.mk).
      - Trials 1 and 3 (run 30): 3,407 to 1,728 hold cells at the same
        margins
+
+APB reset and context accesses
+------------------------------
+
+A context access keeps the core's acknowledge low while it waits for the
+memory clear and its lane's slot, so the bridge's rule that the APB side
+starts a new request only while that acknowledge is low does not show that
+the core is idle. The case below was kept, and the plan's section on the
+registers and the APB bridge carries the fix.
+
+.. list-table:: review of the bridge's reset rules
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 23
+     - A read of ``CTX_TOKENS`` waits for the clear after a core reset, and
+       ``presetn`` abandons it. The next access, a write of ``GROUP_LINK``,
+       loads the request bank while the core still holds the old access,
+       which reads its direction, field and data from the bank when its
+       slot comes. The write lands in the bucket of ``CTX_PORT``, ends
+       without an error, and ``GROUP_LINK`` is never written.
+     - high
+     - The token lanes capture a context access's direction, field and
+       data when the core takes the request. The core drops a context
+       access whose request falls before its lane starts it and gives no
+       answer to one whose request falls while it is in the lane, and a
+       lane's claim on its next slot lapses once nothing waits.
+     - ``apb_reset``, its apb_abandon cases; revision B's second
+       functional round (``runs/revb_round2.rst``)
+

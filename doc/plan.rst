@@ -384,7 +384,9 @@ modulo 8, a context access ahead of a waiting event. The picks that this slot
 rules out, at l, l + 3 and l + 6 modulo 8, are none of a fully granted lane's,
 so at full rate an event or context access costs no grant. If a pick has
 taken the slot, the waiting operation claims the next one, and the scheduler
-keeps the lane's picks at l and l + 3 modulo 8 free until it starts. An
+keeps the lane's picks at l and l + 3 modulo 8 free until it starts. The
+claim lapses once nothing waits, as after a context access that an APB reset
+dropped. An
 operation at the head of its queue therefore starts within 16 cycles. The
 background operations of a token lane are never in flight together, and only
 grants, which change nothing but the bucket, are ever forwarded into them.
@@ -575,14 +577,23 @@ address, data and direction are held in a gated register bank while the
 request is up. Each direction crosses through a two-flop ``txs_sync``. The
 core side answers a plain register at once and a context access after its
 token lane operation, and holds the acknowledge and the response until the
-request falls. Decoding is on the core side, against the register map in the
+request falls. The core reads the bank while it sees the request: in the
+cycle in which it takes the request, when the token lanes also capture a
+context access's direction, field and write data, and for a context access's
+direction once more when it answers. Decoding is on the core side, against the register map in the
 Siljan-TXS interface, section Registers. A context access waits for the clear
 to end and then takes the next event slot of the port's token lane.
 
-A side starts a new request only once the other side's acknowledge has
-returned low, and the core side takes a request only after it has seen the
-request low once since its reset. These two rules keep a reset on either side
-from turning a stale request into a second access.
+The APB side starts a new request only while the core's acknowledge is low,
+and the core side takes a request only after it has seen the request low once
+since its reset. A context access keeps the acknowledge low while it waits,
+so an APB reset can start the next request before the core is done with the
+old one. The core therefore drops a context access whose request falls before
+its token lane starts it, and gives no answer to one whose request falls
+while it is in the lane. It is idle within eight ``clk`` cycles of seeing the
+request fall, well inside the 40 ns that ``presetn`` stays low. These rules
+keep a reset on either side from turning a stale request into a second
+access.
 
 Resets
 ------

@@ -9,14 +9,14 @@ ECO_REVISIONS := revb revb-eco850 revb-eco900
 
 revb_START := $(RESULTS)
 revb_PERIOD_PS := 1219.5
-revb_ROUNDS := round1
-# The functional round also times its start and result at the 900 MHz grade's period, where the
-# scheduler's link credit mask must keep the slack that it has on the base.
+revb_ROUNDS := round1 round2
+# The functional rounds also time their start and result at the 900 MHz grade's period, where
+# the scheduler's link credit mask must keep, after each round, the slack that it has on the base.
 revb_CHECK_PERIOD_PS := 1111.1
 
 # Rounds that route their touched nets list them, and sign-off's count of rerouted nets is held
 # to those lists.
-revb_TOUCHED := build/revb/round1/touched.txt
+revb_TOUCHED := build/revb/round1/touched.txt build/revb/round2/touched.txt
 revb-eco900_TOUCHED := build/revb-eco900/round1/touched.txt
 
 revb-eco850_START := build/revb/final
@@ -113,7 +113,8 @@ build/$(1)/$(2)/6_final.gds: $(4) $$(STAMPS)/eco.hash
 	$$(call eco_timing,$$(@D)/6_final.odb,$$(@D)/6_final.spef,$$(@D),after,$($(1)_PERIOD_PS))
 	$(if $($(1)_CHECK_PERIOD_PS),$$(call eco_timing,$(word 1,$(4)),$(word 2,$(4)),$$(@D),before,$($(1)_CHECK_PERIOD_PS)))
 	$(if $($(1)_CHECK_PERIOD_PS),$$(call eco_timing,$$(@D)/6_final.odb,$$(@D)/6_final.spef,$$(@D),after,$($(1)_CHECK_PERIOD_PS)))
-	$(if $($(1)_CHECK_PERIOD_PS),python3 scripts/link_mask_kept.py $$(@D)/round.txt $($(1)_CHECK_PERIOD_PS))
+	$(if $($(1)_CHECK_PERIOD_PS),python3 scripts/link_mask_kept.py --period $($(1)_CHECK_PERIOD_PS) \
+	  build/$(1)/$(firstword $($(1)_ROUNDS))/round.txt $$(@D)/round.txt)
 	grep -v "^\(added\|resized\|swapped\|removed\|moved\) " $$(@D)/round.txt
 	$$(call eco_gds,$(1),$$(@D))
 endef
@@ -123,11 +124,16 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 # Revision B, round 1: the functional change, its new cells on free sites, their nets routed
 $(eval $(call routed_round,revb,round1,eco/revb_round1.tcl,build/revb/base/6_final.odb build/revb/base/start.spef))
 
-# The points where revision B's layout netlist differs from the base's, register by register,
-# must be exactly those that the change names.
+# Revision B, round 2: an APB reset abandons a context access, on round 1's routed layout
+$(eval $(call routed_round,revb,round2,eco/revb_round2.tcl,build/revb/round1/6_final.odb build/revb/round1/6_final.spef))
+
+# The points where each round's layout netlist differs from its start's, register by register,
+# must be exactly those that the round's change names.
 eco-equiv-revb: build/revb/final/6_final.gds
 	$(MAKE) --no-print-directory equiv-points NUM_CORES=$(ECO_THREADS) EQUIV_GOLDEN=build/revb/base/6_final.v \
 	  EQUIV_CANDIDATE=build/revb/round1/6_final.v EQUIV_PAIR_DIR=build/revb/round1/points POINTS=eco/revb_points.txt
+	$(MAKE) --no-print-directory equiv-points NUM_CORES=$(ECO_THREADS) EQUIV_GOLDEN=build/revb/round1/6_final.v \
+	  EQUIV_CANDIDATE=build/revb/round2/6_final.v EQUIV_PAIR_DIR=build/revb/round2/points POINTS=eco/revb_round2_points.txt
 
 # 850 MHz grade, round 1: repair on the router's parasitics, legalize, reroute, fill
 build/revb-eco850/round1/6_final.gds: build/revb-eco850/base/6_final.odb $(STAMPS)/eco.hash
@@ -158,4 +164,4 @@ test-eco-checks:
 	! python3 scripts/splice_def.py tests/cases/splice_patched.def tests/cases/splice_scratch_unheld.def \
 	  tests/cases/splice_touched.txt build/checks/splice_bad.def
 	! python3 scripts/rerouted_nets.py tests/cases/rerouted_report.json tests/cases/splice_touched.txt
-	! python3 scripts/link_mask_kept.py tests/cases/link_mask_lost.txt 1111.1
+	! python3 scripts/link_mask_kept.py --period 1111.1 tests/cases/link_mask_lost.txt

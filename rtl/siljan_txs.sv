@@ -109,6 +109,7 @@ module siljan_txs
   logic [15:0] credit [LINKS];
   logic [LINKS-1:0] enabled;
   logic [15:0] enq_drops;
+  logic context_take;
   logic [LANES-1:0] context_request;
   logic [7:0] context_address;
   logic context_write;
@@ -179,6 +180,7 @@ module siljan_txs
     .credit_write_link (credit_write_link),
     .credit_write_value (credit_write_value),
     .credit_write_disable (credit_write_disable),
+    .context_take (context_take),
     .context_request (context_request),
     .context_address (context_address),
     .context_write (context_write),
@@ -373,6 +375,7 @@ module siljan_txs
       .event_take (event_take[lane]),
       .alarm_pending_valid (alarm_pending_valid[lane]),
       .alarm_pending_context (alarm_pending_context[lane]),
+      .context_take (context_take),
       .context_request (context_request[lane]),
       .context_address (context_address),
       .context_write (context_write),

@@ -1,7 +1,11 @@
 // Core side of the APB bridge and the register file. A synchronized request is
 // decoded and answered with the acknowledge held until the request falls;
 // context accesses become a read-modify-write in the token lane of CTX_PORT
-// and wait for the memory clear to end.
+// and wait for the memory clear to end. The core reads the APB side's request
+// bank only in the cycle that it takes a request: a context access's
+// direction, field and write data are captured then, in the token lanes. A
+// context access whose request falls before its lane starts it is dropped;
+// one that its lane has started completes there and is not answered.
 module txs_regs
   import txs_pkg::*;
 #(
@@ -34,6 +38,7 @@ module txs_regs
   output logic [1:0] credit_write_link,
   output logic [15:0] credit_write_value,
   output logic credit_write_disable,
+  output logic context_take,
   output logic [LANES-1:0] context_request,
   output logic [7:0] context_address,
   output logic context_write,
@@ -176,10 +181,14 @@ module txs_regs
     end
   end
 
-  // Context access to the token lane of CTX_PORT
+  // Context access to the token lane of CTX_PORT. The lanes capture the
+  // access from the bank when the core takes it, and the lane of CTX_PORT
+  // starts it only while the request is still seen.
+  assign context_take = begin_access & !plain;
+
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      context_request[lane] = (state == STATE_CONTEXT) & clear_done & (context_port[1:0] == 2'(lane));
+      context_request[lane] = (state == STATE_CONTEXT) & requested & clear_done & (context_port[1:0] == 2'(lane));
     end
   end
 
@@ -192,7 +201,7 @@ module txs_regs
   logic answer_context;
 
   assign answer_plain = (state == STATE_IDLE) & plain;
-  assign answer_context = (state == STATE_WAIT) & context_done;
+  assign answer_context = (state == STATE_WAIT) & context_done & requested;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -209,12 +218,17 @@ module txs_regs
           end
         end
         STATE_CONTEXT: begin
-          if (context_start) begin
+          if (!requested) begin
+            state <= STATE_IDLE;
+          end else if (context_start) begin
             state <= STATE_WAIT;
           end
         end
         STATE_WAIT: begin
-          if (context_done) begin
+          if (context_done & !requested) begin
+            state <= STATE_IDLE;
+            acknowledge <= 1'b0;
+          end else if (context_done) begin
             state <= STATE_ANSWER;
             acknowledge <= 1'b1;
           end

@@ -31,6 +31,7 @@ module txs_token_lane
   output logic event_take,
   input  logic [EVENT_DEPTH:0] alarm_pending_valid,
   input  logic [7:0] alarm_pending_context [EVENT_DEPTH+1],
+  input  logic context_take,
   input  logic context_request,
   input  logic [7:0] context_address,
   input  logic context_write,
@@ -105,13 +106,14 @@ module txs_token_lane
   assign hold = d_valid & (d_kind != KIND_GRANT);
 
   // A waiting op that lost its slot to a pick claims the next one, so that no
-  // event or context access waits for ever behind an uneven pick pattern.
+  // event or context access waits for ever behind an uneven pick pattern. The
+  // claim lapses once nothing waits, as after a dropped context access.
   always_ff @(posedge clk) begin
     if (rst) begin
       missed <= 1'b0;
-    end else if (context_go | event_go) begin
+    end else if (context_go | event_go | !(event_valid | context_request)) begin
       missed <= 1'b0;
-    end else if (run_next & (phase_next == 3'd4) & (event_valid | context_request)) begin
+    end else if (run_next & (phase_next == 3'd4)) begin
       missed <= 1'b1;
     end
   end
@@ -355,13 +357,14 @@ module txs_token_lane
     end
   end
 
-  // Context access parameters, held from the start to the end of the access
+  // Context access parameters, captured when the core takes the access and
+  // held to its end
   always_ff @(posedge clk) begin
     if (rst) begin
       access_write <= 1'b0;
       access_field <= FIELD_TOKENS;
       access_data <= '0;
-    end else if (context_go) begin
+    end else if (context_take) begin
       access_write <= context_write;
       access_field <= context_field;
       access_data <= context_write_data;

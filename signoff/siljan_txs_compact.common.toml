@@ -38,7 +38,7 @@ reason = "request and acknowledge of the APB bridge, each through a txs_sync"
 scheme = "qualified"
 from = ["u_apb.request_address", "u_apb.request_data", "u_apb.request_write"]
 modes = ["func"]
-reason = "request bank held while the request is high, loaded by the core only after its synchronized request"
+reason = "request bank held from the launch until the request falls or an APB reset clears it, at least one pclk period later; the core reads it only while its synchronized request is high: in the cycle that it takes the request, which captures a context access's direction, field and data, and for a context access's direction again when it answers, an answer that the APB side never takes if the bank was cleared in the two cycles before"
 
 [[crossing]]
 scheme = "qualified"
