@@ -124,7 +124,11 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 # Revision B, round 1: the functional change, its new cells on free sites, their nets routed
 $(eval $(call routed_round,revb,round1,eco/revb_round1.tcl,build/revb/base/6_final.odb build/revb/base/start.spef))
 
-# Revision B, round 2: an APB reset abandons a context access, on round 1's routed layout
+# Revision B, round 2: an APB reset abandons a context access, on round 1's routed layout, whose
+# database and parasitics come with its GDS
+build/revb/round1/6_final.odb build/revb/round1/6_final.spef: build/revb/round1/6_final.gds
+	@test -f $@
+
 $(eval $(call routed_round,revb,round2,eco/revb_round2.tcl,build/revb/round1/6_final.odb build/revb/round1/6_final.spef))
 
 # The points where each round's layout netlist differs from its start's, register by register,
