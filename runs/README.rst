@@ -392,3 +392,14 @@ adjusted capacity.
      - 0
      - as run 34
      - ``release_1_4.rst``
+   * - 36
+     - revision B with its second functional round and the compact derivative, ``make signoff``
+       from a clean checkout at ``f662ee9``, ``SIGNOFF_ARGS=--record``
+     - GDS, whole sign-off of five configurations, both modes
+     - +89.5, +55.4, +6.1; compact +86.3 and +46.1 (skew 103.5 ps fails the own check)
+     - 0
+     - +10.6 (+9.6 at 850 MHz); compact +10.9
+     - 0
+     - 0
+     - 7,893 cells, 31,783 core, 37 cells added; compact 7,732 cells, 26,874 core, 539 hold cells
+     - ``revb_round2.rst``

@@ -16,19 +16,19 @@ siljan_txs-revb,bench_refill_slot_grant_latency_cycles,10
 siljan_txs-revb,bench_single_burst_enqueue_rate_pct,27.6
 siljan_txs-revb,bench_single_burst_grant_rate_pct,100
 siljan_txs-revb,bench_write_grant_latency_cycles,6
-siljan_txs-revb,cell_area_um2,7891.45
+siljan_txs-revb,cell_area_um2,7893.01
 siljan_txs-revb,core_area_um2,31782.5
 siljan_txs-revb,die_area_um2,31788.9
 siljan_txs-revb,excepted_endpoints,1480
 siljan_txs-revb,exceptions,16
-siljan_txs-revb,hold_slack_ns,0.010677
+siljan_txs-revb,hold_slack_ns,0.010633
 siljan_txs-revb,max_delays_ns,11.2195
 siljan_txs-revb,period_ns,1.2195
-siljan_txs-revb,power_mw,104.235
-siljan_txs-revb,setup_slack_ns,0.089598
-siljan_txs-revb,synth_cells,50111
+siljan_txs-revb,power_mw,104.242
+siljan_txs-revb,setup_slack_ns,0.08945
+siljan_txs-revb,synth_cells,49778
 siljan_txs-revb,timed_endpoints,38200
-siljan_txs-revb,wire_length_um,537202
+siljan_txs-revb,wire_length_um,537423
 siljan_txs-revb-eco850,bench_alarm_clear_cycles,3
 siljan_txs-revb-eco850,bench_credit_grant_latency_cycles,8
 siljan_txs-revb-eco850,bench_cycles,24790
@@ -46,19 +46,19 @@ siljan_txs-revb-eco850,bench_refill_slot_grant_latency_cycles,10
 siljan_txs-revb-eco850,bench_single_burst_enqueue_rate_pct,27.6
 siljan_txs-revb-eco850,bench_single_burst_grant_rate_pct,100
 siljan_txs-revb-eco850,bench_write_grant_latency_cycles,6
-siljan_txs-revb-eco850,cell_area_um2,7891.45
+siljan_txs-revb-eco850,cell_area_um2,7893.01
 siljan_txs-revb-eco850,core_area_um2,31782.5
 siljan_txs-revb-eco850,die_area_um2,31788.9
 siljan_txs-revb-eco850,excepted_endpoints,1480
 siljan_txs-revb-eco850,exceptions,16
-siljan_txs-revb-eco850,hold_slack_ns,0.010677
+siljan_txs-revb-eco850,hold_slack_ns,0.009568
 siljan_txs-revb-eco850,max_delays_ns,11.1765
 siljan_txs-revb-eco850,period_ns,1.1765
-siljan_txs-revb-eco850,power_mw,105.688
-siljan_txs-revb-eco850,setup_slack_ns,0.05535
-siljan_txs-revb-eco850,synth_cells,50111
+siljan_txs-revb-eco850,power_mw,105.695
+siljan_txs-revb-eco850,setup_slack_ns,0.055355
+siljan_txs-revb-eco850,synth_cells,49778
 siljan_txs-revb-eco850,timed_endpoints,38200
-siljan_txs-revb-eco850,wire_length_um,537202
+siljan_txs-revb-eco850,wire_length_um,537423
 siljan_txs-revb-eco900,bench_alarm_clear_cycles,3
 siljan_txs-revb-eco900,bench_credit_grant_latency_cycles,8
 siljan_txs-revb-eco900,bench_cycles,24912
@@ -76,19 +76,19 @@ siljan_txs-revb-eco900,bench_refill_slot_grant_latency_cycles,10
 siljan_txs-revb-eco900,bench_single_burst_enqueue_rate_pct,27.6
 siljan_txs-revb-eco900,bench_single_burst_grant_rate_pct,100
 siljan_txs-revb-eco900,bench_write_grant_latency_cycles,6
-siljan_txs-revb-eco900,cell_area_um2,7891.45
+siljan_txs-revb-eco900,cell_area_um2,7893.01
 siljan_txs-revb-eco900,core_area_um2,31782.5
 siljan_txs-revb-eco900,die_area_um2,31788.9
 siljan_txs-revb-eco900,excepted_endpoints,1480
 siljan_txs-revb-eco900,exceptions,16
-siljan_txs-revb-eco900,hold_slack_ns,0.010677
+siljan_txs-revb-eco900,hold_slack_ns,0.010633
 siljan_txs-revb-eco900,max_delays_ns,11.1111
 siljan_txs-revb-eco900,period_ns,1.1111
-siljan_txs-revb-eco900,power_mw,107.92
-siljan_txs-revb-eco900,setup_slack_ns,0.006306
-siljan_txs-revb-eco900,synth_cells,50111
+siljan_txs-revb-eco900,power_mw,107.929
+siljan_txs-revb-eco900,setup_slack_ns,0.006146
+siljan_txs-revb-eco900,synth_cells,49778
 siljan_txs-revb-eco900,timed_endpoints,38200
-siljan_txs-revb-eco900,wire_length_um,537202
+siljan_txs-revb-eco900,wire_length_um,537423
 siljan_txs_compact,bench_alarm_clear_cycles,3
 siljan_txs_compact,bench_credit_grant_latency_cycles,8
 siljan_txs_compact,bench_cycles,24454
@@ -106,19 +106,19 @@ siljan_txs_compact,bench_refill_slot_grant_latency_cycles,10
 siljan_txs_compact,bench_single_burst_enqueue_rate_pct,27.6
 siljan_txs_compact,bench_single_burst_grant_rate_pct,100
 siljan_txs_compact,bench_write_grant_latency_cycles,6
-siljan_txs_compact,cell_area_um2,7741.44
+siljan_txs_compact,cell_area_um2,7732.12
 siljan_txs_compact,core_area_um2,26873.9
 siljan_txs_compact,die_area_um2,26873.9
 siljan_txs_compact,excepted_endpoints,1480
 siljan_txs_compact,exceptions,16
-siljan_txs_compact,hold_slack_ns,0.009145
+siljan_txs_compact,hold_slack_ns,0.010942
 siljan_txs_compact,max_delays_ns,11.2195
 siljan_txs_compact,period_ns,1.2195
-siljan_txs_compact,power_mw,104.169
-siljan_txs_compact,setup_slack_ns,0.078748
-siljan_txs_compact,synth_cells,50111
+siljan_txs_compact,power_mw,104.413
+siljan_txs_compact,setup_slack_ns,0.086296
+siljan_txs_compact,synth_cells,49778
 siljan_txs_compact,timed_endpoints,38200
-siljan_txs_compact,wire_length_um,511145
+siljan_txs_compact,wire_length_um,509127
 siljan_txs_compact-850,bench_alarm_clear_cycles,3
 siljan_txs_compact-850,bench_credit_grant_latency_cycles,8
 siljan_txs_compact-850,bench_cycles,24790
@@ -136,16 +136,16 @@ siljan_txs_compact-850,bench_refill_slot_grant_latency_cycles,10
 siljan_txs_compact-850,bench_single_burst_enqueue_rate_pct,27.6
 siljan_txs_compact-850,bench_single_burst_grant_rate_pct,100
 siljan_txs_compact-850,bench_write_grant_latency_cycles,6
-siljan_txs_compact-850,cell_area_um2,7741.44
+siljan_txs_compact-850,cell_area_um2,7732.12
 siljan_txs_compact-850,core_area_um2,26873.9
 siljan_txs_compact-850,die_area_um2,26873.9
 siljan_txs_compact-850,excepted_endpoints,1480
 siljan_txs_compact-850,exceptions,16
-siljan_txs_compact-850,hold_slack_ns,0.009145
+siljan_txs_compact-850,hold_slack_ns,0.010942
 siljan_txs_compact-850,max_delays_ns,11.1765
 siljan_txs_compact-850,period_ns,1.1765
-siljan_txs_compact-850,power_mw,105.615
-siljan_txs_compact-850,setup_slack_ns,0.050541
-siljan_txs_compact-850,synth_cells,50111
+siljan_txs_compact-850,power_mw,105.865
+siljan_txs_compact-850,setup_slack_ns,0.046133
+siljan_txs_compact-850,synth_cells,49778
 siljan_txs_compact-850,timed_endpoints,38200
-siljan_txs_compact-850,wire_length_um,511145
+siljan_txs_compact-850,wire_length_um,509127
