@@ -5,10 +5,10 @@ source [file join [file dirname [info script]] hold_repair.tcl]
 source [file join [file dirname [info script]] scan_hops.tcl]
 source [file join [file dirname [info script]] sram_aim.tcl]
 
-# The base's hook calls repair_timing_helper from its own frame, where its timed candidates of
-# each SRAM and the median flop's arrival stand as the variables timed and target.
+# The base's hook calls repair_timing_helper once the SRAMs hang on the tree and the stage's
+# constraints are read.
 proc repair_timing_helper {args} {
-  sram_clock_aim [uplevel 1 {set timed}] [uplevel 1 {set target}]
+  sram_clock_aim
   scan_hop_repair
   estimate_parasitics -placement
   compact_repair_timing

@@ -35,5 +35,9 @@ export COMPACT_PORT_HOLD_EXTRA = 11
 export COMPACT_DELAY_MARGIN = -9
 export COMPACT_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export COMPACT_HOLD_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L
-# An SRAM aim earlier than the base's took more hold cells in its trials, so it stays the base's.
+# The SRAMs' clocks aim at the median flop, as the base's do, since an earlier aim took more hold
+# cells in its trials. Each SRAM is timed on the 16 tree nets nearest the aim by estimate, and the
+# delay that its tap adds to a net's driver counts twice against that net.
 export COMPACT_SRAM_AIM_PS = 0
+export COMPACT_SRAM_AIM_CANDIDATES = 16
+export COMPACT_SRAM_AIM_LOAD_WEIGHT = 2
