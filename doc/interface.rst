@@ -572,7 +572,8 @@ An access that ``presetn`` abandons has no effect unless the core had already
 acted on it, and then it takes effect once: a register write once the core
 has taken it (two to three ``clk`` cycles after its request), a context write
 once its token lane has started it. The core sees the abandonment two to
-three ``clk`` cycles after ``presetn`` falls. A context access that is still
+three ``pclk`` periods and then two to three ``clk`` cycles after ``presetn``
+falls. A context access that is still
 waiting for the memory clear or its lane's slot is dropped.
 The APB side sees ``rst_n`` through a two-flop synchronizer on ``pclk``. An
 access that ends within four ``pclk`` periods after ``rst_n`` falls, or whose

@@ -1017,11 +1017,13 @@ Revision B
 ----------
 
 Revision B adds the link disable and the IDLE field of ``LINK_CREDIT[k]``, and
-``ID`` reads 0x5458_0002 (the Siljan-TXS interface, section Link credit). It is
+``ID`` reads 0x5458_0002 (the Siljan-TXS interface, section Link credit); it also
+abandons a context access on an APB reset (section Registers and the APB bridge). It is
 the late change of a block whose layout is done, so it is made as a functional
 ECO on the routed base of release 1.1 and changes the layout only where the
-function lives. rtl/ holds revision B. The frozen RTL is rtl/ with
-``eco/revb.patch`` applied in reverse, and the base is rebuilt from it with the
+function lives. rtl/ holds revision B. The frozen RTL is rtl/ with revision B's
+two patches applied in reverse, newest first (``eco/revb_round2.patch``, then
+``eco/revb.patch``), and the base is rebuilt from it with the
 frozen scripts, equal to release 1.1's routed base. Revision B's own synthesis
 runs in a folder of its own, and sign-off compares revision B's layouts with it.
 
