@@ -17,4 +17,12 @@ read_sdc $model_sdc
 read_spef $::env(SPEF_FILE)
 report_worst_slack -max
 report_worst_slack -min
+# The worst hold from an input port, which the chip's driver of that input sets
+set input_paths [find_timing_paths -path_delay min -from [all_inputs] -sort_by_slack]
+if {[llength $input_paths] == 0} {
+  error "no hold path from an input port"
+}
+set input_path [lindex $input_paths 0]
+puts [format "worst slack min from inputs %.2f (%s)" [get_property $input_path slack] \
+  [get_full_name [get_property $input_path startpoint]]]
 write_timing_model -library_name siljan_txs_$::env(VIEW_CORNER) -cell_name siljan_txs $::env(LIBERTY_FILE)
