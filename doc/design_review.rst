@@ -560,3 +560,36 @@ registers and the APB bridge carries the fix.
      - ``apb_reset``, its apb_abandon cases; revision B's second
        functional round (``runs/revb_round2.rst``)
 
+
+SRAM clock taps of the compact derivative
+-----------------------------------------
+
+The compact derivative's layout built at commit ``f662ee9`` failed the
+project's clock check with 103.5 ps of skew at SS, and the case below was found in the base's SRAM
+clock hookup, which the derivative had taken unchanged. The plan's section on
+the hold recovery carries the fix.
+
+.. list-table:: review of the SRAM clock hookup
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 24
+     - The hookup times six candidate nets for each SRAM in rounds, every
+       SRAM on its round's candidate at once, and keeps the nearest to the
+       median flop. Those rounds read up to 45 ps later than the SRAM's own
+       arrival once each hangs on its chosen net (lane 0's descriptor SRAM:
+       293.3 ps in its round, 248.8 ps on the same net afterwards), so the
+       SRAMs come out early by as much. In the failing layout lane 3's token
+       SRAM arrived at 223.3 ps against registers at 274.6 to 326.8 ps.
+     - medium
+     - The derivative times each SRAM again in the hookup as it stands, one
+       at a time and the worst first, on the 16 tree nets nearest the aim by
+       estimate, and counts the delay that its tap adds to a net's driver
+       twice against that net.
+     - The routed layout's clock check at SS, TT and FF and sign-off of
+       both bins (``runs/compact_sram_aim.rst``)

@@ -308,11 +308,12 @@ Port budgets count from the mean arrival of ``clk`` at the block's port
 registers. The transmit engines' registers must therefore be clocked that
 much later than the block's ``clk`` pin, and so must the MACs' and the command
 engine's. The figures below come from ``make check-clock`` on the routed layouts of
-revision B in run 19, without derates, on parasitics extracted as sign-off extracts them
-(run record Release 1.2). All three grades give the same figures: the functional round left
-every clock wire as it was, the 850 MHz round made no edit, and the 900 MHz round swapped the
-Vt of ten data-path cells. Against release 1.1 the latest register and the SRAM pins arrive
-0.1 ps later at SS, through the coupling of the functional round's new wires.
+revision B in run 38, without derates, on parasitics extracted as sign-off extracts them
+(run record Compact derivative: SRAM clock taps chosen in the hookup as it
+stands). The three grades give the same figures,
+but for the 850 MHz grade's earliest register at TT, 221.0 ps: the functional rounds left
+every clock wire as it was, the 850 MHz round's router narrowed 2.8 um of one clock wire, and
+the 900 MHz round swapped the Vt of ten data-path cells.
 
 .. list-table::
    :header-rows: 1
@@ -324,19 +325,19 @@ Vt of ten data-path cells. Against release 1.1 the latest register and the SRAM 
      - Skew
    * - SS
      - 300.9 to 330.6 ps
-     - 268.5 to 296.7 ps
+     - 268.7 to 296.7 ps
      - 330.6 ps
-     - 62.1 ps
+     - 61.8 ps
    * - TT
      - 220.9 to 251.3 ps
-     - 202.8 to 226.6 ps
+     - 203.0 to 226.6 ps
      - 251.3 ps
-     - 48.5 ps
+     - 48.3 ps
    * - FF
-     - 174.9 to 205.7 ps
-     - 165.6 to 186.3 ps
+     - 175.0 to 205.7 ps
+     - 165.8 to 186.3 ps
      - 205.7 ps
-     - 40.1 ps
+     - 39.9 ps
 
 Sign-off's mean arrival at the port registers is 304 ps at SS, 228 ps at TT and 185 ps at
 FF in every grade, with 19 ps of port skew. The timing models carry the tree of the layout that they were
@@ -439,34 +440,36 @@ twelve SRAMs, and the ``func`` SDC must have the revision's period.
      - 337.4 and 207.3 ps
      - 337.4 and 207.3 ps
    * - worst slack in the model sessions, setup at SS
-     - +97.9 ps at 1,219.5 ps (sign-off +89.6 ps)
+     - +97.9 ps at 1,219.5 ps (sign-off +89.5 ps)
      - +54.9 ps at 1,176.5 ps (sign-off +55.4 ps)
-     - +6.3 ps at 1,111.1 ps (sign-off +6.3 ps)
+     - +6.1 ps at 1,111.1 ps (sign-off +6.1 ps)
    * - worst hold slack in the model sessions, FF
-     - -7.8 ps (sign-off +10.7 ps)
-     - -7.8 ps (sign-off +10.7 ps)
-     - -7.8 ps (sign-off +10.7 ps)
+     - -7.9 ps (sign-off +10.6 ps)
+     - -7.9 ps (sign-off +9.6 ps)
+     - -7.9 ps (sign-off +10.6 ps)
    * - SLVT cells
      - 0
      - 0
-     - 5 of 58,410 (0.01%)
+     - 5 of 58,430 (0.01%)
    * - nets in the SPEF
-     - 59,634
-     - 59,634
-     - 59,634
+     - 59,654
+     - 59,654
+     - 59,654
    * - ``func`` SDC period of ``clk``
      - 1,219.5 ps
      - 1,176.5 ps
      - 1,111.1 ps
 
-The figures come from ``make views REVISION=revb``, ``revb-eco850`` and ``revb-eco900`` on
-the layouts that ``make`` builds from commit ``4775f76``, which equal run 19's, about 80 s
-each on two threads. The functional round moved ``clk`` to output by 0.3 ps at the most and
-0.1 ps of the model's clock tree, and left the input hold as it was. The models are written
-from the ``func`` SDC without its driving cells, so the sessions that write them see ideal
-input edges. The worst hold paths there start at input ports: ``scan_in[3]`` into a scan
-input reads -7.8 ps, and two ``enq_data`` bits into the exchange register -1.6 ps.
-Sign-off, with the specified BUFx2 driver on every input, reads +10.7 ps. The chip's drivers
+The figures come from ``make views REVISION=revb``, ``revb-eco850`` and ``revb-eco900`` at
+commit ``a39774a`` on the layouts of run 38 (commit ``f877790``), about 80 s each on two
+threads. The models are
+written from the ``func`` SDC without its driving cells, so the sessions that write them see
+ideal input edges. The worst hold paths there start at input ports. In the FF session
+``scan_in[3]`` into a scan input reads -7.9 ps, and, in one more OpenROAD session in that
+setting that listed every path from an input, seven more read -0.6 to -1.6 ps:
+``enq_data[7]``, ``[8]`` and ``[74]`` into the exchange register, ``evt_data[2]`` to ``[4]``
+into the rate control's event register and ``scan_in[7]`` into a scan input. Sign-off, with
+the specified BUFx2 driver on every input, reads +10.6 ps at FF. The chip's drivers
 of these inputs must therefore be no faster than a BUFx2, or the top-level hold check of the
 model's input arcs will show the miss.
 
@@ -486,7 +489,7 @@ SDC's period.
    :header-rows: 1
 
    * - Figure
-     - Compact derivative (run 33)
+     - Compact derivative (run 38)
    * - LEF size
      - 207.36 x 129.60 um, M1 to M9 blocked over the whole outline
    * - signal pins
@@ -503,19 +506,19 @@ SDC's period.
    * - ``scan_*``
      - south edge, x = 73.2 to 108.5 um
    * - ``clk`` tree in the timing models, latest, SS and FF
-     - 288.6 and 181.0 ps
+     - 303.1 and 193.1 ps
    * - ``clk`` to output at 10 fF, SS and FF
-     - 402.0 to 626.5 ps and 219.8 to 328.9 ps
+     - 425.2 to 625.8 ps and 236.8 to 334.0 ps
    * - worst slack in the model sessions
-     - setup +86.8 ps at SS (1,219.5 ps); hold +9.2 ps at FF, +24.9 ps on the
-       paths from inputs, and +28.2 ps at SS
+     - setup +97.9 ps at SS (1,219.5 ps); hold +9.6 ps at FF, +17.2 ps on the
+       paths from inputs, and +32.1 ps at SS
    * - power on the workload at TT
-     - 104.2 mW at 820 MHz and 105.6 mW at 850 MHz, static drop at most 1.94%
-       and 1.97%
+     - 104.5 mW at 820 MHz and 105.9 mW at 850 MHz, static drop at most 1.95%
+       and 1.98%
    * - SLVT cells
-     - 0 of 55,846
+     - 0 of 56,628
    * - nets in the SPEF
-     - 57,073
+     - 57,844
 
 The project's clock script reads these arrivals of ``clk`` without derates:
 
@@ -528,31 +531,31 @@ The project's clock script reads these arrivals of ``clk`` without derates:
      - Insertion delay
      - Skew
    * - SS
-     - 260.8 to 289.4 ps
-     - 233.1 to 282.1 ps
-     - 289.4 ps
-     - 56.3 ps
+     - 263.4 to 303.0 ps
+     - 281.0 to 297.4 ps
+     - 303.0 ps
+     - 39.6 ps
    * - TT
-     - 190.4 to 219.1 ps
-     - 179.6 to 212.8 ps
-     - 219.1 ps
-     - 39.5 ps
+     - 197.8 to 230.1 ps
+     - 212.5 to 228.7 ps
+     - 230.1 ps
+     - 32.3 ps
    * - FF
-     - 150.0 to 179.3 ps
-     - 146.0 to 173.4 ps
-     - 179.3 ps
-     - 33.3 ps
+     - 159.2 to 188.1 ps
+     - 172.6 to 189.6 ps
+     - 189.6 ps
+     - 30.4 ps
 
-Sign-off's mean arrival at the port registers is 267 ps at SS, 202 ps at TT
-and 164 ps at FF, with 18 ps of port skew, about 37 ps earlier at SS than in
+Sign-off's mean arrival at the port registers is 274 ps at SS, 208 ps at TT
+and 169 ps at FF, with 20 ps of port skew, about 30 ps earlier at SS than in
 revision B, so the chip's registers at the block's interfaces need that much
 less delay. In the model sessions, with ideal input edges, the paths from
-inputs read at least +24.9 ps of hold at FF, so the BUFx2 limit on the chip's
-drivers that revision B needs does not apply to the derivative. The hold
-recovery keeps 22 ps of hold margin on those paths in the flow for that
-reason (Siljan-TXS plan, section Hold recovery). The block's own worst hold
-at FF is +9.1 ps in sign-off, which leaves the 4 to 6 ps that the chip's flat
-timing can read worse inside a block.
+inputs read at least +17.2 ps of hold at FF (``crd_return[0]``), so the BUFx2
+limit on the chip's drivers that revision B needs does not apply to the
+derivative. The hold recovery keeps 22 ps of hold margin on those paths in
+the flow for that reason (Siljan-TXS plan, section Hold recovery). The
+block's own worst hold at FF is +9.7 ps in sign-off, which leaves the 4 to 6
+ps that the chip's flat timing can read worse inside a block.
 
 The derivative has its own bumps. Its M9 straps are those of the grid above,
 and the bumps are 16 um wide, in rows at y = 14.8, 64.8 and 114.8 um, each
@@ -571,7 +574,8 @@ covering two or three straps of its rail.
      - 41.18, 91.18, 141.18 and 191.18 um
      - 14.8, 64.8 and 114.8 um
 
-The figures come from run 33 (``runs/compact_hold.rst``), the layout of the
-hold recovery with 778 hold cells, and from ``make views REVISION=compact`` on
-it, whose check passed. The pins, bumps and outline are those of release
-1.3's derivative.
+The figures come from run 38 (``runs/compact_sram_aim.rst``), the layout of
+commit ``f877790`` with 1,034 hold cells, and from ``make views
+REVISION=compact`` at commit ``a39774a`` on it, whose check passed and whose model sessions print
+the worst hold from an input port. The pins, bumps and outline are those of
+release 1.3's derivative.

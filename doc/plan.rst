@@ -1082,7 +1082,7 @@ nothing but wires.
 
    * - Part
      - Base (run 19)
-     - Compact (run 26)
+     - Compact (run 38)
    * - Core
      - 225.50 x 140.94 um, 31,783 um2
      - 207.36 x 129.60 um, 26,874 um2
@@ -1097,10 +1097,10 @@ nothing but wires.
      - 12,093 um2
    * - Standard cells and taps
      - 7,950 um2, 53% of the rows
-     - 8,005 um2, 66% of the rows
+     - 7,809 um2, 65% of the rows
    * - Utilization, cells and macros over the core
      - 55.9%
-     - 66.4%
+     - 65.6%
 
 Outline
 ~~~~~~~
@@ -1183,14 +1183,15 @@ between the tiles and the row.
 Clock
 ~~~~~
 
-The clock scripts are the base's. The trunk runs from the south-west pin to
+The clock scripts are the base's, but the SRAMs' clock taps are chosen again
+(section Hold recovery, SRAM clock aim). The trunk runs from the south-west pin to
 the scheduler's centroid, which lies at (79.1, 59.5) um against (90.3, 67.5)
 um in the base, and the tree serves the same 8,896 flops and 12 macros in
-less area. On the routed layout
-the project's clock script reads an insertion delay of 289.8, 219.5 and
-179.6 ps and a skew of 57.2, 40.4 and 33.9 ps at SS, TT and FF (run 26),
-against 330.6 ps and 62.1 ps at SS in release 1.2. The macros' clock pins
-still arrive 28 ps before the earliest register at SS.
+less area. On the routed layout the project's clock script reads an
+insertion delay of 303.0, 230.1 and 189.6 ps and a skew of 39.6, 32.3 and
+30.4 ps at SS, TT and FF (run 38), against 330.6 ps and 61.8 ps at SS in
+revision B. The macros' clock pins arrive within the registers' spread at SS
+and TT, and 1.5 ps after the latest register at FF.
 
 Grid, bumps and drop
 ~~~~~~~~~~~~~~~~~~~~
@@ -1242,8 +1243,8 @@ Speed bins
 ~~~~~~~~~~
 
 The flow repairs at 1,176.5 ps, as the base's did. The routed layout meets
-both periods, with +96.4 ps of setup slack at 1,219.5 ps and +67.1 ps at
-1,176.5 ps at SS (run 26), so it is signed off at both as one layout in two
+both periods, with +95.0 ps of setup slack at 1,219.5 ps and +55.0 ps at
+1,176.5 ps at SS (run 38), so it is signed off at both as one layout in two
 speed bins. That is not an ECO, and the 850 MHz configuration
 has no ``[frozen]`` table.
 
@@ -1391,15 +1392,29 @@ models' worst input hold at FF was +29.0 ps, for 322 more cells, and with 22
 ps it was +24.9 ps, for 160 more (trials 12 and 13). The port paths take 22
 ps.
 
-SRAM clock aim. The SRAMs' clocks are hung on the tree net whose arrival is
-nearest the median flop's, among six timed nets for each SRAM. An aim 10 or
-20 ps earlier, chosen among the same nets, raised the count by a quarter to
-a third (trials 8 and 9), with more cells at the SRAM inputs (491 and 353
-against 244) and at the scan inputs (1,725 and 1,676 against 1,381). The six
-nets lie near the median, so the earlier aim found few nets near it: with the
-20 ps aim the SRAMs' arrivals at SS spread from 253.9 to 303.9 ps, against
-264.7 to 292.9 ps with the base's choice. The aim stays the base's
-(``COMPACT_SRAM_AIM_PS`` = 0).
+SRAM clock aim. The SRAMs' clocks aim at the median flop's arrival, as the
+base's do. The base's hookup times six nets for each SRAM in rounds, every
+SRAM on its round's net at once, and those rounds read up to 45 ps later than
+the SRAM's own arrival once each hangs on its chosen net. So the SRAMs came
+out early by as much: with that hookup they arrived at 223.3 to 307.0 ps
+at SS against registers at 274.6 to 326.8 ps, and lane 3's token SRAM set the
+skew at 103.5 ps (run 36). The derivative times each SRAM again in the
+hookup as it stands, one SRAM at a time and the worst first
+(``flow/compact/sram_aim.tcl``). It tries the 16 tree nets nearest the aim by a
+rough estimate (the driver's arrival, 25 ps for the buffer and 0.35 ps for
+each micron to it) and keeps the net nearest the aim, where the delay that
+the tap adds to the net's driver counts twice, since every sink below it
+comes that much later. Each net still feeds one SRAM at most. On the routed
+layout the SRAMs arrive at 281.0 to 297.4 ps at SS against registers at 263.4
+to 303.0 ps, and the skew is 39.6 ps (runs 37 and 38). The SRAM inputs then
+take more hold cells, 1,034 against 539, since their clock no longer comes
+early.
+
+Earlier aims found few nets near them. Among the base's six nets, aims 10 and
+20 ps earlier raised the count by a quarter to a third (trials 8 and 9). With
+the new choice they left the SRAMs at 287 to 344 ps and 274 to 310 ps at
+global route, against 298 to 319 ps at the median (run 37). The aim stays the
+median flop (``COMPACT_SRAM_AIM_PS`` = 0).
 
 Targets
 ~~~~~~~

@@ -9,7 +9,8 @@ and TNS are read with the sign-off constraints at 1219.5 ps over all path groups
 at SS, hold at FF, and for a revision at its own period. Overflow is the global router's, against the full track capacity, and DRC
 is the detailed router's count and sign-off's ``drc`` check. Runs 21 to 25 are the compact
 derivative's floorplan trials, and runs 30 and 31 the trials of its hold recovery, judged at
-global route on global routing's parasitics (``runs/compact_hold.rst``); from run 29 on, the
+global route on global routing's parasitics (``runs/compact_hold.rst``), as is run 37, the
+trials of its SRAM clock taps (``runs/compact_sram_aim.rst``); from run 29 on, the
 last column gives the hold cells too. Their placed figures are the placement checks' at 1,176.5 ps,
 and the bracket after their overflow gives the edges that the global router left over its
 adjusted capacity.
@@ -403,3 +404,37 @@ adjusted capacity.
      - 0
      - 7,893 cells, 31,783 core, 37 cells added; compact 7,732 cells, 26,874 core, 539 hold cells
      - ``revb_round2.rst``
+   * - 37
+     - compact derivative, SRAM clock taps chosen again: six trials of the hookup on run 36's
+       placement
+     - global route; the chosen trial also routed, with sign-off's ``timing`` alone
+     - +45.7 at 1,176.5 ps at global route for the chosen trial (+25.8 to +45.7 over the
+       trials); routed +95.0, and +55.0 at 1,176.5 ps
+     - not read
+     - routed +9.7
+     - 0 (8 to 12 edges over the adjusted capacity)
+     - not run
+     - 1,034 hold cells for the chosen trial (539 to 1,057 over the trials)
+     - ``compact_sram_aim.rst``
+   * - 38
+     - revision B's three grades and the compact derivative, ``make signoff`` from a clean
+       checkout at ``f877790``, ``SIGNOFF_ARGS=--record`` (its rows were not kept)
+     - GDS, whole sign-off of five configurations, both modes
+     - +89.5, +55.4, +6.1; compact +95.0 and +55.0
+     - 0
+     - +10.6 (+9.6 at 850 MHz); compact +9.7
+     - 0 (compact: 12 edges over the adjusted capacity)
+     - 0
+     - 7,893 cells, 31,783 core, 37 cells added; compact 7,758 cells, 26,874 core, 1,034 hold cells
+     - ``compact_sram_aim.rst``
+   * - 39
+     - run 38's layouts, sign-off again from a new checkout at ``f877790``,
+       ``SIGNOFF_ARGS=--record``
+     - whole sign-off of five configurations, both modes, and the own scripts
+     - as run 38
+     - 0
+     - as run 38
+     - as run 38
+     - 0
+     - as run 38
+     - ``compact_sram_aim.rst``

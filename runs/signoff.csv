@@ -106,19 +106,19 @@ siljan_txs_compact,bench_refill_slot_grant_latency_cycles,10
 siljan_txs_compact,bench_single_burst_enqueue_rate_pct,27.6
 siljan_txs_compact,bench_single_burst_grant_rate_pct,100
 siljan_txs_compact,bench_write_grant_latency_cycles,6
-siljan_txs_compact,cell_area_um2,7732.12
+siljan_txs_compact,cell_area_um2,7758.16
 siljan_txs_compact,core_area_um2,26873.9
 siljan_txs_compact,die_area_um2,26873.9
 siljan_txs_compact,excepted_endpoints,1480
 siljan_txs_compact,exceptions,16
-siljan_txs_compact,hold_slack_ns,0.010942
+siljan_txs_compact,hold_slack_ns,0.009687
 siljan_txs_compact,max_delays_ns,11.2195
 siljan_txs_compact,period_ns,1.2195
-siljan_txs_compact,power_mw,104.413
-siljan_txs_compact,setup_slack_ns,0.086296
+siljan_txs_compact,power_mw,104.464
+siljan_txs_compact,setup_slack_ns,0.095003
 siljan_txs_compact,synth_cells,49778
 siljan_txs_compact,timed_endpoints,38200
-siljan_txs_compact,wire_length_um,509127
+siljan_txs_compact,wire_length_um,513023
 siljan_txs_compact-850,bench_alarm_clear_cycles,3
 siljan_txs_compact-850,bench_credit_grant_latency_cycles,8
 siljan_txs_compact-850,bench_cycles,24790
@@ -136,16 +136,16 @@ siljan_txs_compact-850,bench_refill_slot_grant_latency_cycles,10
 siljan_txs_compact-850,bench_single_burst_enqueue_rate_pct,27.6
 siljan_txs_compact-850,bench_single_burst_grant_rate_pct,100
 siljan_txs_compact-850,bench_write_grant_latency_cycles,6
-siljan_txs_compact-850,cell_area_um2,7732.12
+siljan_txs_compact-850,cell_area_um2,7758.16
 siljan_txs_compact-850,core_area_um2,26873.9
 siljan_txs_compact-850,die_area_um2,26873.9
 siljan_txs_compact-850,excepted_endpoints,1480
 siljan_txs_compact-850,exceptions,16
-siljan_txs_compact-850,hold_slack_ns,0.010942
+siljan_txs_compact-850,hold_slack_ns,0.009687
 siljan_txs_compact-850,max_delays_ns,11.1765
 siljan_txs_compact-850,period_ns,1.1765
-siljan_txs_compact-850,power_mw,105.865
-siljan_txs_compact-850,setup_slack_ns,0.046133
+siljan_txs_compact-850,power_mw,105.917
+siljan_txs_compact-850,setup_slack_ns,0.054961
 siljan_txs_compact-850,synth_cells,49778
 siljan_txs_compact-850,timed_endpoints,38200
-siljan_txs_compact-850,wire_length_um,509127
+siljan_txs_compact-850,wire_length_um,513023
